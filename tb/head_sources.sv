@@ -32,6 +32,13 @@ module head_sources
   logic [31:0] random_state [4];
   int     gap [4];
 
+  // one beat offered in a chosen cycle, outside any case
+  bit          single_armed [4];
+  bit          single_offered [4];
+  longint      single_cycle [4];
+  logic [32:0] single_beat [4];
+  longint      single_fired [4];
+
   initial begin
     for (int h = 0; h < 4; h++) begin
       length[h] = 0;
@@ -47,6 +54,9 @@ module head_sources
       last_point_cycle[h] = -1;
       random_state[h] = 32'd1;
       gap[h] = 0;
+      single_armed[h] = 1'b0;
+      single_offered[h] = 1'b0;
+      single_fired[h] = -1;
     end
   end
 
@@ -124,6 +134,15 @@ module head_sources
     end
   endfunction
 
+  // Offer one beat on head h from the given cycle on, and hold it until it
+  // is taken. The cycle of the transfer lands in single_fired.
+  function automatic void offer_single(input int h, input longint when, input logic [32:0] beat);
+    single_beat[h] = beat;
+    single_cycle[h] = when;
+    single_fired[h] = -1;
+    single_armed[h] = 1'b1;
+  endfunction
+
   // Drop every stream at once, as on a core reset.
   function automatic void abort();
     for (int h = 0; h < 4; h++) begin
@@ -167,6 +186,7 @@ module head_sources
 
     initial begin
       bit          fire;
+      longint      fire_cycle;
       logic [36:0] word;
 
       valid_q = 1'b0;
@@ -178,8 +198,26 @@ module head_sources
         // and the bench never race at the edge.
         @(negedge clk);
         fire = (valid_q === 1'b1) && (ready[h] === 1'b1);
+        fire_cycle = cycle;
         @(posedge clk);
         #1;
+
+        if (single_offered[h]) begin
+          if (fire) begin
+            single_fired[h] = fire_cycle;
+            single_offered[h] = 1'b0;
+            valid_q = 1'b0;
+          end
+          continue;
+        end
+        if (single_armed[h] && cycle >= single_cycle[h]) begin
+          single_armed[h] = 1'b0;
+          single_offered[h] = 1'b1;
+          valid_q = 1'b1;
+          data_q = single_beat[h][31:0];
+          header_q = single_beat[h][32];
+          continue;
+        end
 
         if (fire) begin
           if (header_q) begin

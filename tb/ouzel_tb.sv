@@ -1005,6 +1005,114 @@ module ouzel_tb;
              written_at, u_sink.received - written_at);
   endtask
 
+  // Discard edge. A START_ROW write pulses cfg_discard to every partition,
+  // and a beat that a head takes in the cycle of the pulse or in the cycle
+  // after it is dropped without events, with ready low in the cycle after
+  // that. The first write only finds the cycle, counted from the APB setup
+  // phase, in which each head's ready falls. Later writes place one header
+  // on every head one cycle and then two cycles before that fall, and no
+  // counter may move. A header that misses its cycle is placed again.
+  localparam int DISCARD_TRIES = 4;
+
+  bit     watch_discard = 1'b0;
+  longint ready_fell [4];
+
+  always @(negedge core_clk)
+    if (watch_discard)
+      for (int h = 0; h < 4; h++)
+        if (ready_fell[h] < 0 && head_ready[h] !== 1'b1)
+          ready_fell[h] = u_sources.cycle;
+
+  task automatic discard_write(input bit place, input int lead, input longint fall_offset [4],
+                               output longint fell [4], output longint fired [4]);
+    longint start;
+
+    for (int h = 0; h < 4; h++)
+      ready_fell[h] = -1;
+    fork
+      write_register(ADDR_START_ROW, {20'd0, start_row_value});
+      begin
+        @(posedge apb_psel);
+        start = u_sources.cycle;
+        watch_discard = 1'b1;
+        if (place)
+          for (int h = 0; h < 4; h++)
+            u_sources.offer_single(h, start + fall_offset[h] - longint'(lead),
+                                   {1'b1, 16'h5A00 + 16'(h), start_row_value, 4'd8});
+      end
+    join
+    wait_status(32'h1, 32'h0, "clear after a START_ROW write at the discard edge", 4000);
+    watch_discard = 1'b0;
+    for (int h = 0; h < 4; h++) begin
+      fell[h] = (ready_fell[h] < 0) ? -1 : ready_fell[h] - start;
+      fired[h] = (u_sources.single_fired[h] < 0) ? -1 : u_sources.single_fired[h] - start;
+      if (ready_fell[h] < 0)
+        fail($sformatf("head %0d ready in every cycle from a START_ROW write to the end of its clear", h));
+    end
+  endtask
+
+  task automatic discard_edge();
+    longint offset [4];
+    longint fell [4];
+    longint fired [4];
+    logic [31:0] value;
+    logic [15:0] delta;
+    bit     placed [4];
+    bit     all_placed;
+
+    set_ctrl(4'hF);
+    discard_write(1'b0, 0, offset, offset, fired);
+    $display("discard edge: head ready falls %0d %0d %0d %0d core cycles after the START_ROW setup phase",
+             offset[0], offset[1], offset[2], offset[3]);
+
+    for (int lead = 1; lead <= 2; lead++) begin
+      for (int h = 0; h < 4; h++)
+        placed[h] = 1'b0;
+      for (int attempt = 0; attempt < DISCARD_TRIES; attempt++) begin
+        snapshot_counters();
+        discard_write(1'b1, lead, offset, fell, fired);
+        // Wait until the last header is taken, so that its events have
+        // reached the counters. A header taken after ready fell comes after
+        // the discard and counts.
+        wait_core(64);
+        for (int h = 0; h < 4; h++) begin
+          longint ahead;
+          // A header taken three or more cycles before the fall may have
+          // been counted before the discard came, so it is not checked.
+          ahead = fell[h] - fired[h];
+          if (fired[h] < 0 || fell[h] < 0 || ahead > 2) begin
+            offset[h] = (fell[h] < 0) ? offset[h] : fell[h];
+            continue;
+          end
+          for (int kind = 0; kind < 4; kind++) begin
+            read_register(counter_address(kind, h), value);
+            delta = value[15:0] - counter_base[kind][h];
+            if (ahead <= 0 && delta != ((kind < 2) ? 16'd1 : 16'd0))
+              fail($sformatf("%s_%0d moved by %0d for a header taken after the clear of a START_ROW write",
+                             counter_name(kind), h, delta));
+            else if (ahead > 0 && delta != 16'd0)
+              fail($sformatf("%s_%0d moved by %0d for a header taken %0d cycles before ready fell for a discard",
+                             counter_name(kind), h, delta, ahead));
+          end
+          if (ahead == lead)
+            placed[h] = 1'b1;
+          else
+            offset[h] = fell[h];
+        end
+        all_placed = 1'b1;
+        for (int h = 0; h < 4; h++)
+          all_placed = all_placed && placed[h];
+        if (all_placed)
+          break;
+      end
+      for (int h = 0; h < 4; h++)
+        if (!placed[h])
+          fail($sformatf("head %0d: no header taken %0d cycles before ready fell for a discard in %0d tries",
+                         h, lead, DISCARD_TRIES));
+      $display("discard edge: counters checked for a header on every head %0d cycles before ready fell", lead);
+    end
+  endtask
+
   // APB reset alone in mid-traffic, once on an idle bus at a third of the
   // stream and once at two thirds while a STEP_LIMIT write of the same
   // value waits for the core.
@@ -1128,6 +1236,9 @@ module ouzel_tb;
       play_case(plan[i], band_ready);
       band_ready = 1'b0;
     end
+
+    if (test_name == "startrow")
+      discard_edge();
 
     if (test_name == "workload")
       $display("FIGURE profile_cycles %0d", profile_cycles());
