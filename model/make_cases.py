@@ -206,6 +206,28 @@ def closedrow_case():
                 closed=(0, closed_row, first, last))
 
 
+# Flush that waits for a held head
+
+def flushhold_case():
+    """Head 0 alone, rows 3000 to 3009. The last strip's cells lie in row 3008,
+    eight rows above the band while the testbench holds row_ready low, so the
+    head holds them. Only points 489 to 502 of the last profile are valid, so
+    the head takes its whole stream while held, and the end marker follows
+    the last cells after a run of masked triangles."""
+    start_row = 3000
+    scene = reference_scene(start_row)
+    rng = random.Random(1600)
+    beats = []
+    for k in range(10):
+        y = 16 * (start_row + k)
+        points = profile_points(rng, scene, y, 0, invalid=0.0)
+        if k == 9:
+            points = [(x, h, v) if 489 <= i < 503 else (x, 0, 0)
+                      for i, (x, h, v) in enumerate(points)]
+        beats.extend(profile_beats(y, points))
+    return Case("flushhold", [beats, [], [], []], start_row, 3000)
+
+
 # Truncated head
 
 def disable_case():
@@ -232,6 +254,8 @@ def all_cases():
                            flags=FLAG_FLUSH | FLAG_AFTER_START_ROW),
         latecells_case(),
         closedrow_case(),
+        partial_heads_case("afterreset", (0, 4, 8, 12), 4, 0, 13, step_limit=0xFFFF),
+        flushhold_case(),
     ]
 
 

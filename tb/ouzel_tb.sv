@@ -9,6 +9,7 @@ module ouzel_tb;
 
   localparam int    ERROR_LIMIT = 40;
   localparam int    STALL_LIMIT = 40000;
+  localparam int    PROFILE_CYCLES_LIMIT = 1100;
 
   // clocks, resets and test pins
   realtime ref_period = 40.0;
@@ -341,6 +342,11 @@ module ouzel_tb;
   task automatic wait_status(input logic [31:0] mask, input logic [31:0] want, input string what,
                              input int limit_cycles);
     logic [31:0] value;
+    wait_status_value(mask, want, what, limit_cycles, value);
+  endtask
+
+  task automatic wait_status_value(input logic [31:0] mask, input logic [31:0] want, input string what,
+                                   input int limit_cycles, output logic [31:0] value);
     longint start;
     start = core_cycles;
     forever begin
@@ -667,14 +673,44 @@ module ouzel_tb;
     u_sink.force_low = 1'b0;
   endtask
 
+  // Rows held until the flush. row_ready stays low while the case streams,
+  // so the band stops and the heads hold their cells beyond it. FLUSH is
+  // written with every source finished and a head still busy, and only then
+  // is row_ready raised, so the flush has to wait for that head to drain.
+  bit hold_rows_until_flush = 1'b0;
+
+  task automatic release_rows_after_flush();
+    logic [31:0] value;
+    read_status(value);
+    if (!value[STATUS_FLUSH_BUSY])
+      fail($sformatf("case %s: STATUS %h right after the FLUSH write: FLUSH_BUSY is low", test_case.name, value));
+    if ((~value[7:4] & test_case.head_enable) == 4'h0)
+      fail($sformatf("case %s: STATUS %h with row_ready held: no head is busy, so the flush waits for none",
+                     test_case.name, value));
+    $display("case %s: FLUSH written at core cycle %0d with HEAD_IDLE %b, row_ready released",
+             test_case.name, core_cycles, value[7:4]);
+    u_sink.force_low = 1'b0;
+    hold_rows_until_flush = 1'b0;
+  endtask
+
   // Flush if the case asks for it, wait for every expected row, then check
   // that no more come and read the counters.
   task automatic conclude();
     logic [31:0] value;
+    logic [11:0] end_row;
 
+    end_row = 12'(test_case.start_row + test_case.rows);
     if (test_case.flags[0]) begin
       write_register(ADDR_FLUSH, 32'h1);
-      wait_status(32'h4, 32'h4, "flush", 200000);
+      if (hold_rows_until_flush)
+        release_rows_after_flush();
+
+      // Every row before the target has left before FLUSH_DONE rises, so the
+      // read that first shows it must show the case's last row retired.
+      wait_status_value(32'h4, 32'h4, "flush", 200000, value);
+      if (value[27:16] != end_row)
+        fail($sformatf("case %s: STATUS %h at FLUSH_DONE: BAND_BASE is %0d, expected %0d", test_case.name,
+                       value, value[27:16], end_row));
       read_status(value);
       if (value[STATUS_FLUSH_BUSY])
         fail($sformatf("STATUS %h after FLUSH_DONE: FLUSH_BUSY still set", value));
@@ -688,7 +724,7 @@ module ouzel_tb;
                      u_sink.received, u_sink.expected_beats));
 
     read_status(value);
-    if (value[27:16] != 12'(test_case.start_row + test_case.rows))
+    if (value[27:16] != end_row)
       fail($sformatf("case %s: STATUS.BAND_BASE is %0d after %0d rows from %0d", test_case.name,
                      value[27:16], test_case.rows, test_case.start_row));
     if (test_case.flags[0] && !value[STATUS_IDLE])
@@ -759,6 +795,9 @@ module ouzel_tb;
     load_case(name);
     if (!band_ready)
       configure();
+    else if (test_case.start_row != start_row_value || test_case.step_limit != step_limit_value)
+      abandon($sformatf("case %s needs START_ROW %0d and STEP_LIMIT %0d, the band is at %0d with %0d",
+                        name, test_case.start_row, test_case.step_limit, start_row_value, step_limit_value));
     snapshot_counters();
 
     // with no head enabled nothing retires
@@ -781,6 +820,12 @@ module ouzel_tb;
       expect_register(ADDR_STATUS, 32'h0FFF_0000, {4'd0, test_case.start_row, 16'd0},
                       "STATUS.BAND_BASE before the first header");
       void'(u_sink.load(case_directory(name)));
+    end
+
+    if (name == "flushhold") begin
+      u_sink.set_ready_mode(READY_HIGH, seed);
+      u_sink.force_low = 1'b1;
+      hold_rows_until_flush = 1'b1;
     end
 
     stream(test_name == "stalls");
@@ -926,6 +971,7 @@ module ouzel_tb;
     bit pending_error;
 
     start_part_of_workload(3 * 128 + 40, 1'b0);
+    hold_heads_blocked();
 
     // reset while a STATUS read waits for the core
     fork
@@ -945,6 +991,7 @@ module ouzel_tb;
         // beats may still leave until the reset reaches the ports
         repeat (RESET_EDGES) @(negedge core_clk);
         u_sink.expect_none("core reset");
+        u_sink.force_low = 1'b0;
       end
     join
     if (!completed)
@@ -977,6 +1024,28 @@ module ouzel_tb;
     start_row_value = 12'd0;
     check_reset_values();
     wait_status(32'h1, 32'h0, "clear after the core reset", 4000);
+  endtask
+
+  // Hold row_ready low until no head takes a beat for 2,000 cycles. The band
+  // stops at the row being retired, so every head ends up holding a cell
+  // eight rows ahead with its cell queue full and its stream stopped.
+  task automatic hold_heads_blocked();
+    int last_accepted;
+    longint start;
+
+    u_sink.force_low = 1'b1;
+    start = core_cycles;
+    do begin
+      last_accepted = u_sources.total_accepted();
+      wait_core(2000);
+      if (core_cycles - start > STALL_LIMIT)
+        abandon("heads still take beats with row_ready held low");
+    end while (u_sources.total_accepted() != last_accepted);
+    for (int h = 0; h < 4; h++)
+      if (u_sources.finished[h])
+        fail($sformatf("head %0d finished its stream before the held band stopped it", h));
+    $display("heads stopped by the held band at core cycle %0d: %0d of %0d head beats in, %0d row beats out",
+             core_cycles, u_sources.total_accepted(), u_sources.total_length(), u_sink.received);
   endtask
 
   // Stop the workload in mid-profile and move the band with a START_ROW
@@ -1212,6 +1281,7 @@ module ouzel_tb;
       "rowhold": begin
         u_sink.set_ready_mode(READY_HOLD, seed);
         plan.push_back("rowhold");
+        plan.push_back("flushhold");
       end
       "steps": begin
         plan.push_back("latecells");
@@ -1221,6 +1291,11 @@ module ouzel_tb;
       "corereset": begin
         test_mode_reset();
         interrupt_with_core_reset();
+        // The first case after the reset streams into the band that the
+        // reset's own clear set up, with no START_ROW write whose discard
+        // would clear the partitions a second time.
+        band_ready = 1'b1;
+        plan.push_back("afterreset");
         plan.push_back("coreresetafter");
       end
       "startrow": begin
@@ -1240,8 +1315,13 @@ module ouzel_tb;
     if (test_name == "startrow")
       discard_edge();
 
-    if (test_name == "workload")
-      $display("FIGURE profile_cycles %0d", profile_cycles());
+    if (test_name == "workload") begin
+      int cycles;
+      cycles = profile_cycles();
+      $display("FIGURE profile_cycles %0d", cycles);
+      if (cycles > PROFILE_CYCLES_LIMIT)
+        fail($sformatf("workload: %0d core cycles a profile, the limit is %0d", cycles, PROFILE_CYCLES_LIMIT));
+    end
     if (test_name == "tworow")
       $display("FIGURE tworow_profile_cycles %0d", profile_cycles());
     if (test_name == "rowhold" && u_sink.hold_cycles < 3000)
