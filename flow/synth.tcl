@@ -55,7 +55,8 @@ if {$synth(abc_delay_ps) ne ""} {
 }
 abc {*}$mapping
 
-splitnets -ports
+# Ports stay buses, as in the RTL, for gate-level simulation against it.
+splitnets
 opt_clean -purge
 hilomap -singleton -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
 insbuf -buf sky130_fd_sc_hd__buf_4 A X

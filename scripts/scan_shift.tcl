@@ -54,8 +54,9 @@ proc scan_loads {net} {
   return $loads
 }
 
-# The next link of a chain may sit behind repair buffers, so search a few
-# buffers deep for a net with a scan load or for the scan output itself.
+# The next link of a chain may sit behind repair buffers and hold delay
+# cells, so search a few cells deep for a net with a scan load or for the
+# scan output itself.
 proc next_net {net target} {
   set front [list $net]
   for {set depth 0} {$depth < 6} {incr depth} {
@@ -63,7 +64,7 @@ proc next_net {net target} {
     foreach current $front {
       foreach iterm [$current getITerms] {
         set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![string match *__buf_* [[$inst getMaster] getName]]} {
+        if {![$iterm isInputSignal] || ![regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]} {
           continue
         }
         set output [[$inst findITerm X] getNet]
@@ -131,16 +132,22 @@ puts $channel "`define SCAN_LONGEST [tcl::mathfunc::max {*}[lmap flops $chains {
 puts $channel "`define SCAN_LENGTHS '{[join [lmap flops $chains {llength $flops}] {, }]}"
 puts $channel "`define SCAN_PORTS \\"
 set connections {}
+set buses {}
+set scan_in_bus [regsub {\[\d+\]$} [lindex $scan(in) 0] {}]
+set scan_out_bus [regsub {\[\d+\]$} [lindex $scan(out) 0] {}]
 foreach bterm [$block getBTerms] {
-  set name [string map {\\ {}} [$bterm getName]]
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  set index [lsearch -exact $scan(in) $name]
-  if {$index >= 0} {
-    set signal "scan_in\[$index\]"
-  } elseif {[set index [lsearch -exact $scan(out) $name]] >= 0} {
-    set signal "scan_out\[$index\]"
+  set name [regsub {\[\d+\]$} [string map {\\ {}} [$bterm getName]] {}]
+  if {$name in $buses} {
+    continue
+  }
+  lappend buses $name
+  if {$name eq $scan_in_bus} {
+    set signal scan_in
+  } elseif {$name eq $scan_out_bus} {
+    set signal scan_out
   } elseif {$name eq $design(clock_port)} {
     set signal clk
   } elseif {$name eq $scan(enable)} {
@@ -148,11 +155,11 @@ foreach bterm [$block getBTerms] {
   } elseif {$name in {test_mode rst_n}} {
     set signal $name
   } elseif {[$bterm getIoType] eq "INPUT"} {
-    set signal "1'b0"
+    set signal "'0"
   } else {
     set signal ""
   }
-  lappend connections "  .\\$name ($signal)"
+  lappend connections "  .$name ($signal)"
 }
 puts $channel "[join $connections ", \\\n"]"
 close $channel

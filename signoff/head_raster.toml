@@ -61,3 +61,14 @@ reason = "the scan chains are stitched after synthesis, and functional mode hold
 scheme = "static"
 from = ["test_mode"]
 reason = "test_mode is a static pin, set before the clock starts and held for the whole test"
+
+# unread inputs
+[[allow]]
+what = "unread_input"
+names = ["lb_rdata[29]", "lb_rdata[30]"]
+reason = "bits 30:29 of a point are zero in the profile format, so the line buffer stores them and the partition never reads them back"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no reset synchronizer to bypass, and its clock gates take scan_en as their test enable; the pin stays for a uniform scan interface across the four heads"

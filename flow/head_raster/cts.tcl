@@ -2,6 +2,7 @@
 
 source flow/lib/setup.tcl
 source flow/lib/clock.tcl
+source flow/lib/pdn.tcl
 source flow/lib/report.tcl
 flow::settings $::env(SETTINGS)
 set out $::env(OUT_DIR)
@@ -14,6 +15,97 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # tree
 flow::build_tree $cts(buffers) $cts(root_buffer) $cts(cluster_size) $cts(cluster_diameter)
 detailed_placement
+
+# early registers
+# The builder hangs a few registers on trunk nets and gives the small gated
+# branches shallower trees, which left registers 0.65 ns ahead of the mean
+# at ss.  Each clock net's early loads get a chain of cells of their own, chosen
+# by the shortfall, so that the spread stays inside the skew budget of both
+# levels.
+proc register_arrivals {} {
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    # Flops and clock gates have a CLK pin, and only the flops count.
+    if {![string match *dlclkp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend arrivals [list $pin [get_property $pin arrival_max_rise]]
+    }
+  }
+  return $arrivals
+}
+set ::balance_count 0
+for {set round 1} {$round <= $cts(balance_rounds)} {incr round} {
+  estimate_parasitics -placement
+  set arrivals [register_arrivals]
+  set total 0.0
+  foreach entry $arrivals {
+    set total [expr {$total + [lindex $entry 1]}]
+  }
+  # The target stays at the first round's mean, since every inserted cell
+  # moves the mean later.
+  if {$round == 1} {
+    set mean [expr {$total / [llength $arrivals]}]
+  }
+  set early [dict create]
+  foreach entry $arrivals {
+    lassign $entry pin arrival
+    if {$arrival < $mean - $cts(balance_tolerance)} {
+      dict lappend early [get_full_name [get_nets -of_objects $pin]] [list $pin $arrival]
+    }
+  }
+  puts [format "cts balance round %d: target %.3f ns, %d registers on %d nets earlier than %.3f ns" \
+    $round $mean [llength [concat {*}[dict values $early]]] [dict size $early] [expr {$mean - $cts(balance_tolerance)}]]
+  if {[dict size $early] == 0} {
+    break
+  }
+  dict for {net entries} $early {
+    set sum 0.0
+    set iterms {}
+    set x 0
+    set y 0
+    foreach entry $entries {
+      set iterm [sta::sta_to_db_pin [lindex $entry 0]]
+      lappend iterms $iterm
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+      set sum [expr {$sum + [lindex $entry 1]}]
+    }
+    set count [llength $entries]
+    set shortfall [expr {$mean - $sum / $count}]
+    set chosen [lindex $cts(balance_cells) 0 0]
+    foreach {cells delay} [concat {*}$cts(balance_cells)] {
+      if {$delay <= $shortfall + 0.05} {
+        set chosen $cells
+      }
+    }
+
+    # insert_buffer -load_pins crashed here, so the cells go in by hand.
+    # The last cell of each chain is a strong clock buffer, since a delay
+    # cell alone drove its loads with 370 ps of slew at tt.
+    set block [ord::get_db_block]
+    set net [[lindex $iterms 0] getNet]
+    set location [list [expr {$x / $count}] [expr {$y / $count}]]
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    foreach cell $chosen {
+      set index [incr ::balance_count]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clock_balance_$index]
+      set output [odb::dbNet_create $block clock_balance_net_$index]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      $buffer setLocation {*}$location
+      $buffer setPlacementStatus PLACED
+      set net $output
+    }
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+  }
+  flow::connect_supplies VPWR VGND
+  detailed_placement
+}
 
 # scan enable tree
 # The SDC holds scan_en at 0, and repair leaves a constant net alone, so the

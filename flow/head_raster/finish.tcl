@@ -37,8 +37,10 @@ exec klayout -zz -rd design_name=$design(top) -rd in_def=$out/final.def \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 
 # extraction per corner
+# The typical corner is extracted too, since the timing views of every
+# corner are written from these files.
 define_process_corner -ext_model_index 0 X
-foreach corner $corners {
+foreach corner $design(corners) {
   extract_parasitics -ext_model_file [flow::rc_rules_file $corner]
   write_spef $out/final.$corner.spef
 }

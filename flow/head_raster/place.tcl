@@ -35,7 +35,7 @@ if {$place(routability_driven)} {
 global_placement -density $place(density) {*}$options
 
 # scan chains
-flow::stitch_scan $scan(in) $scan(out) $scan(enable) $scan(band_height)
+flow::stitch_scan $scan(in) $scan(out) $scan(enable) $scan(band_height) $place(port_buffer)
 flow::connect_supplies VPWR VGND
 
 # repair and legalize

@@ -5,6 +5,7 @@ source flow/lib/report.tcl
 flow::settings $::env(SETTINGS)
 set out $::env(OUT_DIR)
 set corners [list $design(slow) $design(fast)]
+set_thread_count $route(threads)
 
 set ::clock_tree_built 1
 flow::load $out/4_cts.odb $::env(SDC)
@@ -22,26 +23,30 @@ dict for {layer adjustment} $route(adjustment) {
 }
 
 # global route
-# Overflow is left to the detailed router, which reports what it cannot mend;
-# the congestion report keeps the global router's regions.
 global_route -congestion_report_file [flow::report_dir]/congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 foreach line [flow::slack_summary $corners] {
   puts "groute before repair: $line"
 }
 
-# electrical repair on global route parasitics
-# Timing is not repaired here while global routing overflows, since the
-# detours read as -19 ns at ss.  The padding is dropped: with one site a
-# side, legalizing 88 repair buffers in the south-east corner of traversal
-# failed on 55 cells (DPL-0036).
-repair_design
+# repair on global route parasitics
+# The padding is dropped here: legalizing repair buffers with one site a
+# side failed on cells of the dense traversal logic (DPL-0036).
 set_placement_padding -global -left 0 -right 0
 global_route -start_incremental
+repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin)
+repair_timing -setup -setup_margin $route(setup_margin) -repair_tns 100
+repair_timing -hold -hold_margin $route(hold_margin)
 detailed_placement
 global_route -end_incremental -congestion_report_file [flow::report_dir]/congestion_repair.rpt -allow_congestion
+estimate_parasitics -global_routing
+foreach line [flow::slack_summary $corners] {
+  puts "groute after repair: $line"
+}
 
 # antennas
+# Electrical repair above keeps a margin, since the diodes load their nets:
+# without one, five pins ended 0.08 ns over the slew limit at ss.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin $route(antenna_margin)
 flow::check_legal
 estimate_parasitics -global_routing
@@ -50,5 +55,19 @@ flow::save $out/5_1_groute.odb
 
 # detailed route
 detailed_route -output_drc [flow::report_dir]/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Nets that the detailed router took longer than the global route planned
+# can break the antenna rule again, so diodes go on them and the router runs
+# once more.
+for {set round 1} {$round <= $route(antenna_rounds)} {incr round} {
+  set violations [check_antennas -report_file [flow::report_dir]/route_antenna_$round.txt]
+  puts "route antenna round $round: $violations nets over the ratio"
+  if {$violations == 0} {
+    break
+  }
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $route(antenna_margin)
+  detailed_placement
+  detailed_route -output_drc [flow::report_dir]/route_drc_$round.rpt -droute_end_iter 64 -verbose 1
+}
 check_antennas -report_file [flow::report_dir]/route_antenna.txt
 flow::save $out/5_route.odb

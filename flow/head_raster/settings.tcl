@@ -56,7 +56,9 @@ set pdn(strap_pitch) 27.14
 set pdn(strap_offset) 13.57
 
 # placement
-set place(density) 0.68
+# At 0.68 the placer left the north-east empty and packed traversal against
+# the south pins, where global routing overflowed after the tree.
+set place(density) 0.60
 set place(pad_sites) 1
 # buffer_ports otherwise picks a delay cell
 set place(port_buffer) sky130_fd_sc_hd__buf_2
@@ -71,9 +73,25 @@ set cts(root_buffer) sky130_fd_sc_hd__clkbuf_16
 set cts(cluster_size) 30
 set cts(cluster_diameter) 60
 set cts(hold_margin) 0.10
+# cell chains for early registers, with their delay at ss (ns)
+set cts(balance_cells) {
+  {sky130_fd_sc_hd__clkbuf_8 0.25}
+  {{sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_8} 0.50}
+  {{sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_8} 0.75}
+  {{sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkbuf_8} 1.20}
+}
+set cts(balance_tolerance) 0.15
+set cts(balance_rounds) 3
 set cts(setup_margin) 0.0
 
 # routing
 set route(adjustment) {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
 set route(clock_min_layer) met3
 set route(antenna_margin) 30
+set route(slew_margin) 20
+set route(cap_margin) 20
+set route(antenna_rounds) 2
+set route(setup_margin) 0.0
+set route(hold_margin) 0.05
+# detailed routing dominates the stage, and a fixed count keeps it repeatable
+set route(threads) 8

@@ -32,7 +32,15 @@ if {[string match *3_place* $source]} {
   flow::read_constraints $sdc_copy
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {[string match *final* $source]} {
+  set spef [file rootname $source].$corner.spef
+  if {![file readable $spef]} {
+    flow::fail "views: no parasitics $spef"
+  }
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 # write_timing_model folds the source latency into the arcs.
 set_clock_latency -source 0 [all_clocks]

@@ -140,7 +140,7 @@ proc flow::scan_out_buffer {index} {
   return $buffer
 }
 
-proc flow::stitch_scan {ins outs enable band_height} {
+proc flow::stitch_scan {ins outs enable band_height {input_buffer ""}} {
   set flops [scan_flops]
   set chains [llength $ins]
   if {[llength $flops] < $chains} {
@@ -153,6 +153,19 @@ proc flow::stitch_scan {ins outs enable band_height} {
   set report {}
   foreach order [order_chains $flops $chains $band_height] in $ins out $outs {
     set previous [[find_port $in] getNet]
+    # Ports are buffered before the chains exist, so a scan input gets its
+    # buffer here, at the chain's first flop.
+    if {$input_buffer ne ""} {
+      set block [ord::get_db_block]
+      set index [llength $report]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $input_buffer] scan_in_buffer_$index]
+      set net [odb::dbNet_create $block scan_in_net_$index]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm X] connect $net
+      $buffer setLocation {*}[[lindex $order 0] getLocation]
+      $buffer setPlacementStatus PLACED
+      set previous $net
+    }
     foreach inst $order {
       [$inst findITerm SCD] connect $previous
       set previous [output_net $inst Q]
