@@ -396,11 +396,13 @@ the row has been written to 0, however long ``row_ready`` stays low.
 Clear and start row
 ~~~~~~~~~~~~~~~~~~~
 
-After every core reset, and after every write of ``START_ROW``, the top first
-discards everything in flight: it pulses ``cfg_discard`` to every partition,
-empties the crossbar FIFOs and merge pipelines, and zeroes the in-flight
-counters. It then writes 0 to all 512 words of the four banks in parallel,
-which takes 512 cycles. During this time ``band_valid`` is low and no cell is
+After every write of ``START_ROW``, the top first discards everything in
+flight: it pulses ``cfg_discard`` to every partition, empties the crossbar
+FIFOs and merge pipelines, and zeroes the in-flight counters. A core reset
+has already emptied all of these, partitions included, so after a core reset
+only the clear follows. A ``cfg_discard`` pulse that meets a partition's own
+reset has no effect there. For the clear, the top writes 0 to all 512 words
+of the four banks in parallel, which takes 512 cycles. During this time ``band_valid`` is low and no cell is
 accepted. At the end ``band_base`` takes the value of ``START_ROW`` and
 ``band_valid`` rises. A row being retired when ``START_ROW`` is written is cut
 off: its remaining beats are not sent, and a beat already in the output FIFO
