@@ -167,7 +167,19 @@ module cell_out #(
 
   assign busy = head_valid | cell_valid;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !send | ready_q);
-  assert property (@(posedge clk) disable iff (!rst_n) count_q + push_count <= (PTR_W + 1)'(QUEUE) + (PTR_W + 1)'(queue_pop));
+`ifndef SYNTHESIS
+  // Checked only after the first reset cycle, since a simulation from
+  // random register contents has no defined state before it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !send | ready_q);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) count_q + push_count <= (PTR_W + 1)'(QUEUE) + (PTR_W + 1)'(queue_pop));
+`endif
 
 endmodule

@@ -509,6 +509,18 @@ module cell_traverse #(
 
   assign busy = l0_valid_q | l1_valid_q | l2_valid_q | walk_valid_q | out_valid;
 
-  assert property (@(posedge clk) disable iff (!rst_n) credit_q <= 5'(QUEUE));
+`ifndef SYNTHESIS
+  // Checked only after the first reset cycle, since a simulation from
+  // random register contents has no defined state before it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) credit_q <= 5'(QUEUE));
+`endif
 
 endmodule

@@ -243,13 +243,25 @@ module grid_merge (
 
   // Shadow check of the forwarding. The word that an operation merges with
   // must be the last one written to its address, taken here from the port 0
-  // history rather than from the forwarding registers.
+  // history rather than from the forwarding registers. A simulation that
+  // starts from random register contents has no history until the first
+  // reset cycle, so the check waits for one.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   forward_check: assert property (@(posedge clk)
-    !rst_n || !(merge_cell || merge_retire) ||
+    !reset_seen || !rst_n || !(merge_cell || merge_retire) ||
     latest_word == ((write_valid && write_addr_q == merge_addr) ? write_data_q :
                     ($past(write_valid, 1) && $past(write_addr_q, 1) == merge_addr) ? $past(write_data_q, 1) :
                     ($past(write_valid, 2) && $past(write_addr_q, 2) == merge_addr) ? $past(write_data_q, 2) :
                     read_word));
+`endif
 
   // same word at distances 1 to 3
   distance1_cover: cover property (@(posedge clk) rst_n && merge_cell && forward_write);

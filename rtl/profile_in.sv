@@ -467,8 +467,20 @@ module profile_in (
               | delay_valid_q[0] | delay_valid_q[1] | delay_valid_q[2]
               | pair_ready | tri_valid;
 
+`ifndef SYNTHESIS
+  // Checked only after the first reset cycle, since a simulation from
+  // random register contents has no defined state before it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // pair buffer never overflows
-  assert property (@(posedge clk) disable iff (!rst_n) !pair_push | (pair_count_q != 3'(PAIR_DEPTH)) | pair_pop);
-  assert property (@(posedge clk) disable iff (!rst_n) !beat_push | (beat_count_q != 3'(BEAT_DEPTH)) | beat_pop);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !pair_push | (pair_count_q != 3'(PAIR_DEPTH)) | pair_pop);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !beat_push | (beat_count_q != 3'(BEAT_DEPTH)) | beat_pop);
+`endif
 
 endmodule

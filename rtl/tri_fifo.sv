@@ -60,7 +60,19 @@ module tri_fifo #(
 
   assign head_data = entry_q[read_q];
 
-  assert property (@(posedge clk) disable iff (!rst_n) !push | !full);
-  assert property (@(posedge clk) disable iff (!rst_n) !pop | not_empty);
+`ifndef SYNTHESIS
+  // Checked only after the first reset cycle, since a simulation from
+  // random register contents has no defined state before it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !push | !full);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !pop | not_empty);
+`endif
 
 endmodule
