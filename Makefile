@@ -40,9 +40,10 @@ PDN_INPUTS := $(HEAD)/stamps/floorplan flow/head_raster/pdn.tcl $(FLOW_LIB) $(HE
 PLACE_INPUTS := $(HEAD)/stamps/pdn flow/head_raster/place.tcl $(FLOW_LIB) $(HEAD_SETTINGS) $(HEAD_SDC)
 CTS_INPUTS := $(HEAD)/stamps/place flow/head_raster/cts.tcl $(FLOW_LIB) $(HEAD_SETTINGS) $(HEAD_SDC)
 ROUTE_INPUTS := $(HEAD)/stamps/cts flow/head_raster/route.tcl $(FLOW_LIB) $(HEAD_SETTINGS) $(HEAD_SDC)
-FINISH_INPUTS := $(HEAD)/stamps/route flow/head_raster/finish.tcl $(FLOW_LIB) $(HEAD_SETTINGS) $(HEAD_SDC)
+ECO_INPUTS := $(HEAD)/stamps/route flow/head_raster/eco.tcl $(FLOW_LIB) $(HEAD_SETTINGS) $(HEAD_SDC)
+FINISH_INPUTS := $(HEAD)/stamps/eco flow/head_raster/finish.tcl $(FLOW_LIB) $(HEAD_SETTINGS) $(HEAD_SDC)
 
-.PHONY: head head-synth head-floorplan head-pdn head-place head-cts head-route head-finish \
+.PHONY: head head-synth head-floorplan head-pdn head-place head-cts head-route head-eco head-finish \
 	head-views head-image check-floorplan check-floorplan-selftest check-flow-selftest ci-head clean-head
 
 head: head-finish head-views
@@ -73,7 +74,11 @@ head-route: head-cts
 	$(call stage,route,$(HEAD)/5_route.odb,$(ROUTE_INPUTS),\
 	  $(HEAD_ENV) $(OPENROAD) flow/head_raster/route.tcl)
 
-head-finish: head-route
+head-eco: head-route
+	$(call stage,eco,$(HEAD)/5_2_eco.odb,$(ECO_INPUTS),\
+	  $(HEAD_ENV) $(OPENROAD) flow/head_raster/eco.tcl)
+
+head-finish: head-eco
 	$(call stage,finish,$(HEAD)/final.odb $(HEAD)/final.gds,$(FINISH_INPUTS),\
 	  $(HEAD_ENV) $(OPENROAD) flow/head_raster/finish.tcl)
 
@@ -148,3 +153,4 @@ clean-head:
 -include flow/ouzel_hmr/ouzel_hmr.mk
 -include flow/ci.mk
 -include flow/checks.mk
+-include flow/signoff.mk

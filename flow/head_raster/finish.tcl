@@ -8,7 +8,7 @@ set out $::env(OUT_DIR)
 set corners [list $design(slow) $design(fast)]
 
 set ::clock_tree_built 1
-flow::load $out/5_route.odb $::env(SDC)
+flow::load $out/5_2_eco.odb $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # fill
