@@ -158,7 +158,7 @@ passed and six had nothing to judge. Its summary is in
 The partition's bench runs are the top's, through ``ouzel_tb.dut.u_head0`` to
 ``u_head3``. Five mutants survive: three that the bench cannot reach with
 ``LANES`` at 1 or whose change never shows at a port (9, 22, 23), and two
-that only change timing (98 and 100); ``tb/README.rst`` gives the reasoning.
+that only change timing (98 and 100). Run R02 gives the reasoning.
 
 Not checked here: the partition inside the top, that is flat timing across
 both levels and the clock insertion and skew from the PLL. Those come with
