@@ -85,5 +85,24 @@ set_max_delay 13.333 -ignore_clock_latency -from [get_ports apb_presetn]
 # apb_presetn does not change while the chains shift, so it has no hold relation.
 set_false_path -hold -from [get_ports apb_presetn]
 
+# APB and scan clock crossings
+# With scan_en high every flop loads its scan input, and no chain crosses
+# between apb_pclk and ref_clk, so the functional paths between the two
+# clocks carry nothing that shifting samples. One core period bounds them,
+# as in functional mode.
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks scan_clk]
+# The same bound covers the functional paths from the core flops to the APB flops.
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks apb_clk]
+# Neither clock samples the other's functional data while shifting, so no hold check applies.
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks scan_clk]
+# Likewise from the core flops to the APB flops.
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks apb_clk]
+
+# resets to the ports
+# The tester holds both resets while the chains shift, and in test mode they
+# reach row_valid and apb_pready through the reset gating alone, so these
+# pin-to-port paths carry nothing to time. Their bounds to the flops stay.
+set_false_path -from [get_ports {rst_n apb_presetn}] -to [all_outputs]
+
 # SRAM pin slew, as in functional mode
 set_max_transition 0.75 [current_design]

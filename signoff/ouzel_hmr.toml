@@ -31,9 +31,10 @@ model = ["ip/ouzel_pll/ouzel_pll_model.sv"]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/ouzel_hmr/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
+# the partition's abstract with antenna gate areas added, as the flow places it
 [[macro]]
 name = "head_raster"
-lef = "$partition_views/head_raster.lef"
+lef = "build/ouzel_hmr/views/head_raster.lef"
 gds = "$partition_views/final.gds"
 lib = { ss_100C_1v60 = "$partition_views/head_raster_ss_100C_1v60.lib", tt_025C_1v80 = "$partition_views/head_raster_tt_025C_1v80.lib", ff_n40C_1v95 = "$partition_views/head_raster_ff_n40C_1v95.lib" }
 

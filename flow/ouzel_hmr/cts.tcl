@@ -3,87 +3,228 @@
 set input_db 4_place.odb
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/../lib/clock.tcl
+source $flow_dir/clock.tcl
 
 set_routing_layers -signal $floorplan(min_layer)-$floorplan(max_layer) \
   -clock $route(clock_min_layer)-$floorplan(max_layer)
 set_placement_padding -global -left $place(pad_sites) -right $place(pad_sites)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# SRAM clock pins off the core clock
-# The tree builder puts macro clock pins on a tree of their own, which
-# clocked SRAMs well before the flops that take their read data. The SRAMs'
-# clock pins leave the net here and join the register tree once it is built.
+# macro clock pins off the core clock
+# The tree builder puts macro clock pins on a tree of their own and balances
+# it against the registers by the macros' insertion delay. That clocked SRAMs
+# well before the flops that take their read data, and here it stopped in
+# the latency balancer (signal 11), so the builder runs without insertion
+# delay. The SRAM and partition clock pins leave the net. The SRAMs join the
+# register tree once it is built, and the partitions get a branch of their
+# own, balanced below.
 set block [ord::get_db_block]
+set root_net [[$block findITerm $scan(source,core)] getNet]
 set sram_clock_pins {}
 foreach inst [insts_of_master $design(sram)] {
   foreach pin_name {clk0 clk1} {
     set iterm [$inst findITerm $pin_name]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      flow::fail "cts: [$inst getName]/$pin_name has no clock"
+    if {[$iterm getNet] ne $root_net} {
+      flow::fail "cts: [$inst getName]/$pin_name is not on the core clock"
     }
     lappend sram_clock_pins $iterm
     $iterm disconnect
   }
 }
+set partition_clock_pins {}
+foreach inst [insts_of_master $design(partition)] {
+  set iterm [$inst findITerm $cts(partition_pin)]
+  if {[$iterm getNet] ne $root_net} {
+    flow::fail "cts: [$inst getName]/$cts(partition_pin) is not on the core clock"
+  }
+  lappend partition_clock_pins $iterm
+  $iterm disconnect
+}
 
-# tree
-# The partitions' clock pins carry their internal latency in their views
-# (max_clock_tree_path), which the builder counts as insertion delay, so the
-# top's flops are balanced against the partitions' flops.
-clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
+# register tree
+# The builder skips a net whose driver is the PLL's output (CTS-0122), so a
+# root buffer beside the PLL takes every load.
+lassign [clock::pin_centre [$block findITerm $scan(source,core)]] root_x root_y
+set register_net [odb::dbNet_create $block core_clock]
+$register_net setSigType CLOCK
+set register_root [odb::dbInst_create $block [[ord::get_db] findMaster $cts(root_buffer)] core_clock_root]
+$register_root setLocation [dbu $root_x] [dbu $root_y]
+$register_root setPlacementStatus PLACED
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $register_net
+  }
+}
+[$register_root findITerm A] connect $root_net
+[$register_root findITerm X] connect $register_net
+
+# partition branch
+# A second root buffer beside the PLL drives a net of the four partition
+# clock pins, which the builder buffers as a tree of its own.
+set partition_net [odb::dbNet_create $block partition_clock]
+$partition_net setSigType CLOCK
+set partition_root [odb::dbInst_create $block [[ord::get_db] findMaster $cts(root_buffer)] partition_clock_root]
+$partition_root setLocation [dbu $root_x] [dbu $root_y]
+$partition_root setPlacementStatus PLACED
+[$partition_root findITerm A] connect $root_net
+[$partition_root findITerm X] connect $partition_net
+foreach iterm $partition_clock_pins {
+  $iterm connect $partition_net
+}
+
+# clock gates
+# The gates drive their own subtrees, and the synthesized sdlclkp_1 gave them
+# 1.2 ns of slew at ss, so they take the strongest gate of the family.
+set gate_master [[ord::get_db] findMaster $cts(clock_gate)]
+foreach inst [$block getInsts] {
+  if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+
+# trees
+clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
   -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
-  -sink_clustering_max_diameter $cts(cluster_diameter) -repair_clock_nets
+  -sink_clustering_max_diameter $cts(cluster_diameter) -repair_clock_nets \
+  -dont_use_dummy_load -apply_ndr none -no_insertion_delay
+detailed_placement
+flow::constraints_after_tree $::env(SDC)
+estimate_parasitics -placement
+clock::hoist_gates $cts(tree_suffix) $cts(gate_reach)
+estimate_parasitics -placement
 
-# SRAM clock pins onto the nearest leaf of the register tree
+# balance
+# The partitions' registers sit the view's internal latency behind their
+# clock pins. The register tree is delayed, or the partition branch if it is
+# the earlier one, until the top's mean arrival meets the middle of the
+# partitions' range. Buffers go in one at a time after the root buffer: put
+# between the PLL and the root buffer, the timer lost the clock at them.
+lassign [clock::partition_latency $::env(PARTITION_LIB)] internal_min internal_max
+set internal [expr {($internal_min + $internal_max) / 2.0}]
+set partition_loads [lmap iterm $partition_clock_pins {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+set count 0
+while 1 {
+  set register_mean [clock::register_mean]
+  set partition_mean [expr {[clock::mean_arrival $partition_loads] + $internal}]
+  set gap [expr {$partition_mean - $register_mean}]
+  puts [format "cts balance: top registers %.3f ns, partitions' middle %.3f ns, gap %+.3f ns" \
+    $register_mean $partition_mean $gap]
+  if {abs($gap) <= $cts(balance_tolerance) || $count >= $cts(max_delay_buffers)} {
+    break
+  }
+  if {$gap > 0} {
+    set root core_clock_root
+    set prefix register_clock_delay
+  } else {
+    set root partition_clock_root
+    set prefix partition_clock_delay
+  }
+  set net [get_nets -of_objects [get_pins $root/X]]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  insert_buffer -buffer_cell $cts(delay_buffer) -net $net -load_pins $loads \
+    -location [list $root_x $root_y] -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+  incr count
+  estimate_parasitics -placement
+}
+if {abs($gap) > $cts(balance_tolerance)} {
+  puts "cts: WARNING the partitions and the top's registers are still $gap ns apart after $count buffers"
+}
+
+# SRAM clock pins onto the register tree
+# Each pin takes the leaf within reach whose arrival, with an allowance for
+# the wire to the pin, comes nearest the registers' mean. The nearest leaf
+# alone put an idle port 464 um from its buffer and 0.9 ns after the mean.
 set leaves {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master findMTerm CLK] eq "NULL" || [$master findMTerm Q] eq "NULL"} {
+  if {![scan::is_register $inst]} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
-  if {$net ne "NULL"} {
-    lappend leaves [list $net {*}[flow::centre $inst]]
+  if {$net ne "NULL" && [scan::clock_source $net] eq $scan(source,core)} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend leaves [list $net [$iterm getInst]]
+      }
+    }
   }
 }
+set leaves [lmap leaf [lsort -unique $leaves] {
+  lassign $leaf net driver
+  list $net [clock::arrival [clock::inst_pin $driver X]] {*}[flow::centre $driver]
+}]
 if {[llength $leaves] == 0} {
   flow::fail "cts: no clocked register to take the SRAM clock pins"
 }
+set register_mean [clock::register_mean]
 foreach iterm $sram_clock_pins {
   lassign [lindex [iterm_shapes [$iterm getInst] [[$iterm getMTerm] getName]] 0] layer px0 py0 px1 py1
   set pin_x [dbu [expr {($px0 + $px1) / 2.0}]]
   set pin_y [dbu [expr {($py0 + $py1) / 2.0}]]
   set best ""
-  set best_distance inf
+  set best_error inf
   foreach leaf $leaves {
-    lassign $leaf net lx ly
-    set distance [expr {abs($lx - $pin_x) + abs($ly - $pin_y)}]
-    if {$distance < $best_distance} {
+    lassign $leaf net time lx ly
+    set distance [um [expr {abs($lx - $pin_x) + abs($ly - $pin_y)}]]
+    if {$distance > $cts(sram_reach)} {
+      continue
+    }
+    set error [expr {abs($time + $distance * $cts(wire_delay) - $register_mean)}]
+    if {$error < $best_error} {
       set best $net
+      set best_error $error
       set best_distance $distance
     }
   }
+  if {$best eq ""} {
+    flow::fail "cts: no leaf of the register tree within $cts(sram_reach) um of [[$iterm getInst] getName]"
+  }
   $iterm connect $best
-  puts [format "cts: %s/%s on %s, %.0f um from its leaf register" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [um $best_distance]]
+  puts [format "cts: %s/%s on %s, %.0f um from its leaf buffer" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] $best_distance]
 }
+detailed_placement
 
-# repair against the built tree
+# The port budgets count from the tree's mean arrival, so the SDC is read
+# again before any repair sees the ports.
 flow::constraints_after_tree $::env(SDC)
 estimate_parasitics -placement
-detailed_placement
+foreach line [flow::slack_summary $design(corners)] {
+  puts "cts before repair: $line"
+}
+clock::report_balance [flow::report_dir]/cts.balance.before_repair.txt
+
+# repair against the built tree
+# Scan enable is left free while timing is repaired, so that the shift
+# paths from flop to flop and across the partitions' scan pins get hold
+# repair too. The SDC then holds it again.
+unset_case_analysis [get_ports $scan(enable)]
 repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
+detailed_placement
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $cts(hold_margin)
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
 detailed_placement
 optimize_mirroring
 global_connect
 flow::check_supplies [list $pdn(power) $pdn(ground) $pdn(analog)]
 flow::check_legal
+flow::constraints_after_tree $::env(SDC)
 
-# reports
+# reports, one corner a report
 estimate_parasitics -placement
-report_clock_skew > [flow::report_dir]/cts.skew.txt
-report_clock_latency > [flow::report_dir]/cts.latency.txt
+clock::report_balance [flow::report_dir]/cts.balance.txt
+set dir [flow::report_dir]
+file delete $dir/cts.skew.txt $dir/cts.latency.txt
+foreach corner $design(corners) {
+  set channel [open $dir/cts.latency.txt a]
+  puts $channel [format "%s: mean arrival at the top's registers %.3f ns" $corner [mean_clock_arrival core_clk $corner]]
+  close $channel
+  report_clock_latency -scenes $corner -include_internal_latency -digits 3 >> $dir/cts.latency.txt
+  report_clock_skew -setup -scenes $corner -digits 3 >> $dir/cts.skew.txt
+  report_clock_skew -hold -scenes $corner -digits 3 >> $dir/cts.skew.txt
+}
 flow::report_timing cts $design(corners) 10
 flow::save $::env(OUT_DIR)/5_cts.odb

@@ -61,6 +61,13 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x0 $core_y0 [expr {$die_width - $margin}] [expr {$die_height - $margin}]] -site unithd
 source $flow::platform/make_tracks.tcl
 
+# scan flops
+# Flops become scan flops before placement, so placed timing sees them. The
+# RTL ties the scan outputs low, and each gets a buffer of its own whose
+# input the placement stage connects to its chain.
+scan::replace
+flow::isolate_scan_outputs $scan(out) sky130_fd_sc_hd__buf_2
+
 # The rows end on whole sites, so the east and north edges of the core come
 # from the rows that were made.
 set core [[ord::get_db_block] getCoreArea]

@@ -1,6 +1,12 @@
-# ouzel_hmr placement picture
+# ouzel_hmr pictures of the placed and the routed top
 
-read_db $::env(OUT_DIR)/4_place.odb
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "place"}]
+switch -- $stage {
+  place { set source 4_place.odb }
+  route { set source final.odb }
+  default { error "image: IMAGE_STAGE must be place or route" }
+}
+read_db $::env(OUT_DIR)/$source
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Layers/li1" visible false
@@ -14,4 +20,4 @@ gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 set die [[ord::get_db_block] getDieArea]
 save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
-  -resolution 2.0 $::env(OUT_DIR)/reports/place.png
+  -resolution 2.0 $::env(OUT_DIR)/reports/$stage.png

@@ -2,7 +2,7 @@
 
 TOP := build/ouzel_hmr
 TOP_FLOW := flow/ouzel_hmr
-TOP_SETTINGS := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/setup.tcl
+TOP_SETTINGS := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/scan.tcl
 TOP_SDC ?= constraints/ouzel_hmr_func.sdc
 TOP_NETLIST ?= $(TOP)/synth.v
 SRAM_NAME := sky130_sram_2kbyte_1rw1r_32x512_8
@@ -14,10 +14,12 @@ PLL_LEF ?= ip/ouzel_pll/ouzel_pll.lef
 PLL_LIB ?= ip/ouzel_pll/ouzel_pll_ss_100C_1v60.lib
 PARTITION_LEF ?= $(HEAD)/head_raster.lef
 PARTITION_LIB ?= $(HEAD)/head_raster_ss_100C_1v60.lib
+PARTITION_GDS ?= $(HEAD)/final.gds
+PARTITION_ANTENNA_LEF := $(TOP)/views/head_raster.lef
 TOP_TIMING_VIEWS := $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(subst ss_100C_1v60,$(corner),$(PLL_LIB) $(PARTITION_LIB)))
 TOP_VIEWS := $(TOP_NETLIST) $(TOP_SDC) $(PLL_LEF) $(PARTITION_LEF) $(TOP_TIMING_VIEWS)
 TOP_ENV := OUT_DIR=$(TOP) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) \
-	PLL_LEF=$(PLL_LEF) PLL_LIB=$(PLL_LIB) PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB=$(PARTITION_LIB)
+	PLL_LEF=$(PLL_LEF) PLL_LIB=$(PLL_LIB) PARTITION_LEF=$(PARTITION_ANTENNA_LEF) PARTITION_LIB=$(PARTITION_LIB)
 TOP_CHECK_ENV := SETTINGS=$(TOP_FLOW)/settings.tcl PARTITION_SETTINGS=$(HEAD_SETTINGS) DOC=doc/floorplan.rst
 
 # $(call top_stage,NAME,OUTPUTS,INPUTS,COMMAND), as the partition's stages
@@ -43,13 +45,24 @@ TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 TOP_SYNTH_INPUTS := $(TOP_FLOW)/synth.tcl $(TOP_FLOW)/settings.tcl $(TOP_RTL) $(SRAM_LIB)
 TOP_LIB := flow/lib/setup.tcl flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/lib/place.tcl flow/lib/report.tcl \
 	flow/lib/macro_query.tcl flow/lib/keepout.tcl
-TOP_FLOORPLAN_INPUTS := $(TOP)/stamps/synth $(TOP_FLOW)/floorplan.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_VIEWS) $(SRAM_LEF) $(SRAM_LIB)
+TOP_FLOORPLAN_INPUTS := $(TOP)/stamps/synth $(TOP_FLOW)/floorplan.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_VIEWS) $(SRAM_LEF) $(SRAM_LIB) \
+	$(PARTITION_ANTENNA_LEF)
 TOP_PDN_INPUTS := $(TOP)/stamps/floorplan $(TOP_FLOW)/pdn.tcl $(TOP_SETTINGS) $(TOP_LIB)
 TOP_PLACE_INPUTS := $(TOP)/stamps/pdn $(TOP_FLOW)/place.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_SDC)
 TOP_GROUTE_INPUTS := $(TOP)/stamps/place $(TOP_FLOW)/groute.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_SDC)
+TOP_CTS_INPUTS := $(TOP)/stamps/place $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock.tcl flow/lib/clock.tcl $(TOP_SETTINGS) \
+	$(TOP_LIB) $(TOP_SDC)
+TOP_ROUTE_GLOBAL_INPUTS := $(TOP)/stamps/cts $(TOP_FLOW)/route_global.tcl flow/lib/clock.tcl $(TOP_SETTINGS) \
+	$(TOP_LIB) $(TOP_SDC)
+TOP_ROUTE_INPUTS := $(TOP)/stamps/route_global $(TOP_FLOW)/route.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_SDC)
+PLL_GDS ?= ip/ouzel_pll/ouzel_pll.gds
+TOP_ECO_INPUTS := $(TOP)/stamps/route $(TOP_FLOW)/eco.tcl flow/lib/eco.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_SDC)
+TOP_FINISH_INPUTS := $(TOP)/stamps/eco $(TOP_FLOW)/finish.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_SDC) \
+	$(wildcard $(PARTITION_GDS) $(PLL_GDS))
 
-.PHONY: top-synth top-views top-floorplan top-pdn top-place top-groute top-image top-check-floorplan \
-	top-check-floorplan-selftest top-ci clean-top
+.PHONY: top-synth top-views top-floorplan top-pdn top-place top-groute top-eco top-image top-check-floorplan \
+	top-check-floorplan-selftest top-ci clean-top top-cts top-route-global top-route top-finish top-image-route \
+	check-scan-top check-scan-top-selftest
 
 # The SRAM's typical view limits its input slew to 0.04 ns, which stops slew
 # repair at the slow corner. The run-time copy drops that limit, and the
@@ -72,10 +85,18 @@ top-synth: $(SRAM_LIB)
 	  yosys -c $(TOP_FLOW)/synth.tcl)
 	@grep -E '^ +[0-9]+ +[0-9.E+]+ +cells$$' $(TOP)/synth_stat.txt | tail -n 1
 
+# The partition's abstract has no antenna values either, so its inputs get
+# the same gate area in a run-time copy. The copy is written on every run,
+# since the abstract may come from another folder, and the stamps compare
+# contents only.
 top-views: top-synth $(SRAM_LEF) $(SRAM_LIB)
 	@for view in $(TOP_VIEWS); do \
 	  test -f $$view || { echo "ouzel_hmr: missing input $$view"; exit 1; }; \
 	done
+	@mkdir -p $(TOP)/views
+	@sed '/^ *DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $(PARTITION_LEF) > $(PARTITION_ANTENNA_LEF).new
+	@cmp -s $(PARTITION_ANTENNA_LEF).new $(PARTITION_ANTENNA_LEF) || mv $(PARTITION_ANTENNA_LEF).new $(PARTITION_ANTENNA_LEF)
+	@rm -f $(PARTITION_ANTENNA_LEF).new
 
 top-floorplan: top-views
 	$(call top_stage,floorplan,$(TOP)/2_floorplan.odb,$(TOP_FLOORPLAN_INPUTS),\
@@ -97,10 +118,75 @@ top-groute: top-place
 	  $(TOP_ENV) $(OPENROAD) $(TOP_FLOW)/groute.tcl)
 	@grep -A 10 'Final congestion report' $(TOP)/logs/groute.log | grep -E '^(met|Total)'
 
+top-cts: top-place
+	$(call top_stage,cts,$(TOP)/5_cts.odb,$(TOP_CTS_INPUTS),\
+	  $(TOP_ENV) $(OPENROAD) $(TOP_FLOW)/cts.tcl)
+	@cat $(TOP)/reports/cts.balance.txt $(TOP)/reports/cts.timing.txt
+
+# Global route stops on overflow, before detailed routing starts.
+top-route-global: top-cts
+	$(call top_stage,route_global,$(TOP)/6_1_route_global.odb,$(TOP_ROUTE_GLOBAL_INPUTS),\
+	  $(TOP_ENV) $(OPENROAD) $(TOP_FLOW)/route_global.tcl)
+	@cat $(TOP)/reports/route_global.timing.txt
+
+top-route: top-route-global
+	$(call top_stage,route,$(TOP)/6_route.odb,$(TOP_ROUTE_INPUTS),\
+	  $(TOP_ENV) $(OPENROAD) $(TOP_FLOW)/route.tcl)
+	@grep -E 'Number of violations|violations' $(TOP)/logs/route.log | tail -n 2
+
+top-eco: top-route
+	$(call top_stage,eco,$(TOP)/6_2_eco.odb,$(TOP_ECO_INPUTS),\
+	  $(TOP_ENV) $(OPENROAD) $(TOP_FLOW)/eco.tcl)
+	@grep -E '^eco' $(TOP)/logs/eco.log
+
+# PARTITION_GDS=none streams the top without the partition's layout.
+top-finish: top-eco
+	@test "$(PARTITION_GDS)" = none -o -f "$(PARTITION_GDS)" \
+	  || { echo "ouzel_hmr finish: the partition's layout $(PARTITION_GDS) is missing"; exit 1; }
+	$(call top_stage,finish,$(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.v,$(TOP_FINISH_INPUTS),\
+	  $(TOP_ENV) PARTITION_GDS=$(PARTITION_GDS) PLL_GDS=$(PLL_GDS) $(OPENROAD) $(TOP_FLOW)/finish.tcl)
+	@cat $(TOP)/reports/finish.gds.txt $(TOP)/reports/final.timing.txt
+
+# Scan shift of the top with the partition's own netlist, from the latest
+# partition database that exists. The database given is read as it stands.
+SCAN_TOP_ODB ?= $(lastword $(wildcard $(TOP)/4_place.odb $(TOP)/5_cts.odb $(TOP)/6_route.odb $(TOP)/final.odb))
+SCAN_PARTITION_ODB ?= $(lastword $(wildcard $(HEAD)/3_place.odb $(HEAD)/4_cts.odb $(HEAD)/5_route.odb $(HEAD)/final.odb))
+SCAN_TOP_CHECKS := build/checks
+
+check-scan-top:
+	scripts/scan_shift_top.sh $(SCAN_TOP_ODB) $(SCAN_PARTITION_ODB) $(SCAN_TOP_CHECKS)/scan_top
+
+# The bench must reject a netlist in which one top flop of chain 5 is
+# bypassed, and the script must fail without the partition's database.
+check-scan-top-selftest:
+	@mkdir -p $(SCAN_TOP_CHECKS)
+	@if scripts/scan_shift_top.sh $(SCAN_TOP_ODB) $(SCAN_PARTITION_ODB) $(SCAN_TOP_CHECKS)/scan_top_selftest 5 \
+	    > $(SCAN_TOP_CHECKS)/scan_top_selftest.log 2>&1; then \
+	  echo "scan shift passed a broken chain"; exit 1; \
+	fi
+	@grep -q '^SCAN MISS chain 5: pattern comes out after' $(SCAN_TOP_CHECKS)/scan_top_selftest.log \
+	  || { echo "scan shift failed without finding the short chain"; tail -n 5 $(SCAN_TOP_CHECKS)/scan_top_selftest.log; exit 1; }
+	@if grep -E -q '^SCAN MISS chain [0-46-8]' $(SCAN_TOP_CHECKS)/scan_top_selftest.log; then \
+	  echo "scan shift also rejects an intact chain"; exit 1; \
+	fi
+	@echo "scan shift rejects the broken chain:"; grep -E '^(broken link|SCAN)' $(SCAN_TOP_CHECKS)/scan_top_selftest.log
+	@if scripts/scan_shift_top.sh $(SCAN_TOP_ODB) $(SCAN_TOP_CHECKS)/missing.odb $(SCAN_TOP_CHECKS)/scan_top_missing \
+	    > $(SCAN_TOP_CHECKS)/scan_top_missing.log 2>&1; then \
+	  echo "scan shift passed without the partition's database"; exit 1; \
+	fi
+	@grep -q '^SCAN SHIFT FAILED' $(SCAN_TOP_CHECKS)/scan_top_missing.log \
+	  || { echo "scan shift failed without its verdict"; exit 1; }
+	@echo "scan shift without the partition's database: $$(grep '^SCAN SHIFT FAILED' $(SCAN_TOP_CHECKS)/scan_top_missing.log)"
+
 top-image: top-place
 	OUT_DIR=$(TOP) QT_QPA_PLATFORM=offscreen openroad -no_init -exit -gui $(TOP_FLOW)/image.tcl \
 	  > $(TOP)/logs/image.log 2>&1 || { tail -n 20 $(TOP)/logs/image.log; exit 1; }
 	@test -s $(TOP)/reports/place.png
+
+top-image-route: top-finish
+	OUT_DIR=$(TOP) IMAGE_STAGE=route QT_QPA_PLATFORM=offscreen openroad -threads $(NUM_CORES) -no_init -exit -gui $(TOP_FLOW)/image.tcl \
+	  > $(TOP)/logs/image_route.log 2>&1 || { tail -n 20 $(TOP)/logs/image_route.log; exit 1; }
+	@test -s $(TOP)/reports/route.png
 
 top-check-floorplan: top-place
 	ODB=$(TOP)/4_place.odb $(TOP_CHECK_ENV) $(OPENROAD) scripts/check_floorplan_ouzel_hmr.tcl

@@ -6,6 +6,51 @@ source [file join [file dirname [info script]] setup.tcl]
 set_routing_layers -signal $floorplan(min_layer)-$floorplan(max_layer) \
   -clock $route(clock_min_layer)-$floorplan(max_layer)
 
+# read columns
+# The placer filled the read column between two banks with merge logic,
+# write registers of the far bank and repair buffers (600 cells between
+# u_bank2 and u_bank3), whose nets then crossed the SRAMs on met5, the only
+# layer over them, and overflowed at global route. A soft blockage keeps the
+# placer's cells out of each column, and after global placement the read
+# registers are moved in, each beside its data pin, for legalization to
+# settle. A fence (dbRegion) made the placer diverge (GPL-0305), and a hard
+# blockage left repair buffers over the banks with no legal site in reach
+# (DPL-0036).
+set block [ord::get_db_block]
+set column_readers {}
+foreach pair $place(read_columns) {
+  lassign [lmap name $pair {macro_of $name}] west east
+  set west_box [$west getBBox]
+  set east_box [$east getBBox]
+  set box [list [$west_box xMax] [expr {max([$west_box yMin], [$east_box yMin])}] \
+    [$east_box xMin] [expr {min([$west_box yMax], [$east_box yMax])}]]
+  set count 0
+  foreach bank [list $west $east] side {west east} {
+    foreach iterm [$bank getITerms] {
+      set pin_name [[$iterm getMTerm] getName]
+      if {![string match $place(read_pins) $pin_name] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lassign [lindex [iterm_shapes $bank $pin_name] 0] layer px0 py0 px1 py1
+      set pin_y [dbu [expr {($py0 + $py1) / 2.0}]]
+      set x [expr {$side eq "west" ? [lindex $box 0] + [dbu $place(read_inset)] \
+        : [lindex $box 2] - [dbu $place(read_inset)]}]
+      foreach load [[$iterm getNet] getITerms] {
+        if {[[$load getMTerm] getName] eq "D" && [scan::is_register [$load getInst]]} {
+          lappend column_readers [list [$load getInst] $x $pin_y]
+          incr count
+        }
+      }
+    }
+  }
+  if {$count == 0} {
+    flow::fail "placement: no read register for the column of $pair"
+  }
+  [odb::dbBlockage_create $block {*}$box] setSoft
+  puts [format "placement: read column %.2f to %.2f um for %d read registers" \
+    [um [lindex $box 0]] [um [lindex $box 2]] $count]
+}
+
 # global placement
 set_placement_padding -global -left $place(pad_sites) -right $place(pad_sites)
 set options {}
@@ -14,6 +59,17 @@ if {$place(routability_driven)} {
 }
 global_placement -timing_driven {*}$options -density $place(density) \
   -pad_left $place(pad_sites) -pad_right $place(pad_sites)
+
+flow::save $::env(OUT_DIR)/4_place_global.odb
+
+foreach reader $column_readers {
+  lassign $reader inst x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+}
+
+# scan chains, stitched by location
+scan::stitch
 
 # electrical repair
 # Head stream inputs run from their pins straight into the partitions'

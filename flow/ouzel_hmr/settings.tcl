@@ -60,6 +60,21 @@ set pins(east) {row_*}
 set pins(south) {ref_clk}
 set pins(north_clock) core_clk_out
 
+# scan
+# Chain k of the core domain enters partition u_head(k/2) on its scan input
+# k%2 and comes back from the partition's scan output of the same number.
+set scan(enable) scan_en
+set scan(partition) u_head
+set scan(core_out) {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
+set scan(apb_in) {scan_in[8]}
+set scan(apb_out) {scan_out[8]}
+set scan(out) [concat $scan(core_out) [list $scan(apb_out)]]
+set scan(source,core) u_pll/clk_out
+set scan(source,apb) apb_pclk
+set scan(source,ref) ref_clk
+set scan(sync_first) *stage1_q_reg
+set scan(band_height) 20.0
+
 # power grid
 set pdn(power) VDD
 set pdn(ground) VSS
@@ -76,6 +91,10 @@ set pdn(ground_feed_reach) 30.0
 set place(density) 0.45
 set place(routability_driven) 1
 set place(channel_blockage) 1
+set place(read_columns) {{u_bank0 u_bank1} {u_bank2 u_bank3}}
+set place(read_pins) dout1*
+# read registers stand this far in from their bank's face
+set place(read_inset) 8.0
 set place(pad_sites) 1
 # buffer_ports otherwise picks a delay cell
 set place(port_buffer) sky130_fd_sc_hd__buf_2
@@ -88,8 +107,33 @@ set cts(root_buffer) sky130_fd_sc_hd__clkbuf_16
 set cts(cluster_size) 30
 set cts(cluster_diameter) 60
 set cts(hold_margin) 0.10
+set cts(partition_pin) clk
+set cts(clock_gate) sky130_fd_sc_hd__sdlclkp_4
+set cts(delay_buffer) sky130_fd_sc_hd__clkbuf_16
+# the builder names the main tree's buffers after its net
+set cts(tree_suffix) _core_clock
+set cts(gate_reach) 1200
+set cts(sram_reach) 500
+# ns per um of clock wire from a leaf buffer, for choosing an SRAM's leaf
+set cts(wire_delay) 0.0008
+set cts(balance_tolerance) 0.20
+set cts(max_delay_buffers) 30
 set cts(setup_margin) 0.0
 
 # routing
 set route(adjustment) {met1 0.45 met2 0.35 met3 0.2 met4 0.15 met5 0.1}
 set route(clock_min_layer) met3
+# Diodes added after repair broke the slew limit at a top with 30% margin.
+set route(slew_margin) 50
+set route(hold_margin) 0.05
+set route(antenna_margin) 30
+set route(antenna_rounds) 4
+set route(eco_margin) 10
+set route(eco_threads) 8
+set route(end_iteration) 64
+# Global route may leave this much overflow to the detailed router: gcells
+# on an SRAM's edge count as full where a pin sits just outside it.
+set route(max_overflow) 100
+
+# finish
+set finish(fill) {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

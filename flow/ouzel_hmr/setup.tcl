@@ -5,6 +5,7 @@ source $flow_dir/../lib/setup.tcl
 foreach file {floorplan pdn place report macro_query keepout} {
   source $flow_dir/../lib/$file.tcl
 }
+source $flow_dir/scan.tcl
 flow::settings $flow_dir/settings.tcl
 
 foreach name {OUT_DIR NETLIST SDC PLL_LEF PLL_LIB PARTITION_LEF PARTITION_LIB SRAM_LEF SRAM_LIB} {

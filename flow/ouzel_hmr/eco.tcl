@@ -1,0 +1,92 @@
+# ouzel_hmr repair on the routed database
+
+set input_db 6_route.odb
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/../lib/eco.tcl
+set_propagated_clock [all_clocks]
+set out $::env(OUT_DIR)
+set block [ord::get_db_block]
+set_thread_count $route(eco_threads)
+
+set_routing_layers -signal $floorplan(min_layer)-$floorplan(max_layer) \
+  -clock $route(clock_min_layer)-$floorplan(max_layer)
+foreach {layer adjustment} $route(adjustment) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# extracted parasitics
+define_process_corner -ext_model_index 0 X
+file mkdir $out/eco
+foreach corner $design(corners) {
+  extract_parasitics -ext_model_file [flow::rc_rules_file $corner]
+  write_spef $out/eco/before.$corner.spef
+}
+foreach corner $design(corners) {
+  read_spef -corner $corner $out/eco/before.$corner.spef
+}
+foreach line [flow::slack_summary $design(corners)] {
+  puts "eco before: $line"
+}
+report_check_types -max_slew -max_capacitance -violators > [flow::report_dir]/eco.drv_before.txt
+
+# cells as routed
+set routed [dict create]
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [[$inst getMaster] getName]
+}
+
+# electrical repair
+# Repair at global route was left out (it ran for over 8 minutes), and the
+# routed nets broke the slew limit on 357 pins at ss, so the drivers are
+# repaired here against the extracted load.
+repair_design -slew_margin $route(eco_margin) -cap_margin $route(eco_margin)
+
+# Only new and resized cells move, and the routed cells are held.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $routed $name]
+      && [dict get $routed $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+flow::unlock $held
+global_connect
+flow::check_supplies [list $pdn(power) $pdn(ground) $pdn(analog)]
+flow::check_legal
+
+# routing again
+# Incremental global routing stops on the overflow that the detailed router
+# mends (GRT-0232), so the whole design is routed again from new guides.
+global_route -congestion_iterations 50 -allow_congestion \
+  -congestion_report_file [flow::report_dir]/eco.congestion.rpt
+set signal_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    lappend signal_nets $net
+  }
+}
+flow::destroy_wires $signal_nets
+detailed_route -output_drc [flow::report_dir]/eco_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
+
+# antennas
+# Repair at global route stopped on the overflow, so the diodes go in after
+# detailed routing, and the router runs again each round.
+for {set round 1} {$round <= $route(antenna_rounds)} {incr round} {
+  set violations [check_antennas -report_file [flow::report_dir]/eco_antenna_$round.txt]
+  puts "eco antenna round $round: $violations nets over the ratio"
+  if {$violations == 0} {
+    break
+  }
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $route(antenna_margin)
+  detailed_placement
+  global_connect
+  detailed_route -output_drc [flow::report_dir]/eco_drc_$round.rpt -droute_end_iter $route(end_iteration) -verbose 1
+}
+set violations [check_antennas -report_file [flow::report_dir]/eco_antenna.txt]
+puts "eco: $violations nets over the antenna ratio"
+flow::check_legal
+flow::save $out/6_2_eco.odb
