@@ -11,7 +11,10 @@ FIGURES_TOP_ODB ?= build/ouzel_hmr/4_place.odb
 
 checks: check-scan-head check-xsim figures
 
-checks-selftest: check-scan-head-selftest check-xsim-selftest figures-selftest
+# The flat checks' self-tests read the final netlists and parasitics, or with
+# FLAT_INPUTS=development those written from the placed databases.
+checks-selftest: check-scan-head-selftest check-xsim-selftest figures-selftest \
+	check-flat-timing-selftest check-clock-insertion-selftest
 
 # The placed database is read as it stands; make head-place builds it.
 check-scan-head:

@@ -55,6 +55,11 @@ proc cell_area {block} {
   return [list $all $logic]
 }
 
+# stage of a database, by its file name
+proc stage_of {path} {
+  return [expr {[string match final* [file tail $path]] ? "final" : "placement"}]
+}
+
 if {![info exists ::env(PARTITION_ODB)] || ![info exists ::env(TOP_ODB)]} {
   fail "PARTITION_ODB and TOP_ODB must be set"
 }
@@ -85,10 +90,13 @@ if {$property eq "NULL" || $property eq ""} {
 }
 set synthesized [$property getValue]
 lassign [cell_area $partition] placed logic
+set partition_stage [stage_of $::env(PARTITION_ODB)]
 puts [format "%-40s %12s %12s %8s" "[$partition getName] utilization" "cells, um2" "core, um2" "ratio"]
 puts [format "%-40s %12.0f %12.0f %8.3f" "at floorplan, synthesized cells" $synthesized $core_area [expr {$synthesized / $core_area}]]
-puts [format "%-40s %12.0f %12.0f %8.3f" "at placement, all cells" $placed $core_area [expr {$placed / $core_area}]]
-puts [format "%-40s %12.0f %12.0f %8.3f" "at placement, without taps and fill" $logic $core_area [expr {$logic / $core_area}]]
+puts [format "%-40s %12.0f %12.0f %8.3f" "at $partition_stage, all cells" $placed $core_area [expr {$placed / $core_area}]]
+puts [format "%-40s %12.0f %12.0f %8.3f" "at $partition_stage, without taps and fill" $logic $core_area [expr {$logic / $core_area}]]
+set partition_logic [expr {$logic / $core_area}]
+set partition_placed [expr {$placed / $core_area}]
 
 set macro_area 0.0
 set macros {}
@@ -100,7 +108,28 @@ foreach inst [$top getInsts] {
 }
 set free [expr {[area [$top getCoreArea]] - $macro_area}]
 lassign [cell_area $top] placed logic
-puts [format "%-40s %12.0f %12.0f %8.3f" "[$top getName], cells over core less macros" $placed $free [expr {$placed / $free}]]
+set top_stage [stage_of $::env(TOP_ODB)]
+puts [format "%-40s %12s %12s %8s" "[$top getName] utilization, core less macros" "cells, um2" "core, um2" "ratio"]
+puts [format "%-40s %12.0f %12.0f %8.3f" "at $top_stage, all cells" $placed $free [expr {$placed / $free}]]
+puts [format "%-40s %12.0f %12.0f %8.3f" "at $top_stage, without taps and fill" $logic $free [expr {$logic / $free}]]
+puts ""
+
+# Every partition instance is the one database, so each gets its figures.
+set partition_instances {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros] {
+  if {[[$inst getMaster] getName] eq [$partition getName]} {
+    lappend partition_instances $inst
+  }
+}
+if {[llength $partition_instances] == 0} {
+  fail "[$top getName] holds no instance of [$partition getName]"
+}
+puts [format "%-12s %-20s %10s %22s" partition "lower left, um" "all cells" "without taps and fill"]
+foreach inst $partition_instances {
+  set box [$inst getBBox]
+  puts [format "%-12s %-20s %10.3f %22.3f" [$inst getName] [format "%.2f, %.2f" [um [$box xMin]] [um [$box yMin]]] \
+    $partition_placed $partition_logic]
+}
 puts ""
 
 # macros of the top

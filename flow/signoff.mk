@@ -1,0 +1,217 @@
+# Sign-off of both levels, flat checks and hand-off, included by the Makefile
+
+SIGNOFF_CHECKS := build/signoff_checks
+# The top's run finds the partition's run under build/signoff.
+SIGNOFF_OUT ?= build/signoff
+HANDOFF := build/handoff
+SIGNOFF_CORNERS := ss_100C_1v60 ff_n40C_1v95
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SIGNOFF_MODES := func shift
+
+# final views of both levels, with CORNER and MODE standing for each corner and mode
+HEAD_FINAL_ODB ?= $(HEAD)/final.odb
+HEAD_FINAL_GDS ?= $(HEAD)/final.gds
+HEAD_FINAL_NETLIST ?= $(HEAD)/final.v
+HEAD_FINAL_SPEF ?= $(HEAD)/final.CORNER.spef
+HEAD_ABSTRACT ?= $(HEAD)/head_raster.lef
+HEAD_LIBERTY ?= $(HEAD)/head_raster_CORNER.lib
+HEAD_MODE_SDC ?= constraints/head_raster_MODE.sdc
+TOP_FINAL_ODB ?= $(TOP)/final.odb
+TOP_FINAL_GDS ?= $(TOP)/final.gds
+TOP_FINAL_NETLIST ?= $(TOP)/final.v
+TOP_FINAL_SPEF ?= $(TOP)/final.CORNER.spef
+TOP_ABSTRACT ?= $(TOP)/ouzel_hmr.lef
+TOP_LIBERTY ?= $(TOP)/ouzel_hmr_CORNER.lib
+TOP_MODE_SDC ?= constraints/ouzel_hmr_MODE.sdc
+PLL_VIEWS ?= ip/ouzel_pll/ouzel_pll.lef ip/ouzel_pll/ouzel_pll_model.sv \
+	$(foreach corner,$(VIEW_CORNERS),ip/ouzel_pll/ouzel_pll_$(corner).lib)
+
+# Flat checks read the final netlists and parasitics. FLAT_INPUTS=development
+# reads netlists and estimated parasitics written from the placed databases
+# instead (make flat-dev-inputs) and lets parasitics be missing. Such a run
+# never passes.
+FLAT_DEV := $(SIGNOFF_CHECKS)/dev
+FLAT_DEV_HEAD_ODB ?= $(lastword $(wildcard $(HEAD)/3_place.odb $(HEAD)/4_cts.odb $(HEAD)/5_route.odb))
+FLAT_DEV_TOP_ODB ?= $(lastword $(wildcard $(TOP)/4_place.odb $(TOP)/5_cts.odb $(TOP)/6_route.odb))
+FLAT_INPUTS ?= final
+ifeq ($(FLAT_INPUTS),development)
+FLAT_FILES := TOP_NETLIST=$(FLAT_DEV)/ouzel_hmr.v PARTITION_NETLIST=$(FLAT_DEV)/head_raster.v \
+	TOP_SPEF=$(FLAT_DEV)/ouzel_hmr.CORNER.spef PARTITION_SPEF=$(FLAT_DEV)/head_raster.CORNER.spef
+FLAT_DEVELOPMENT := 1
+else
+FLAT_FILES := TOP_NETLIST=$(TOP_FINAL_NETLIST) PARTITION_NETLIST=$(HEAD_FINAL_NETLIST) \
+	TOP_SPEF=$(TOP_FINAL_SPEF) PARTITION_SPEF=$(HEAD_FINAL_SPEF)
+FLAT_DEVELOPMENT := 0
+endif
+FLAT_ENV := $(FLAT_FILES) SDC=$(TOP_MODE_SDC) SRAM_LIB=$(SRAM_LIB) PLL_LIB=$(subst ss_100C_1v60,CORNER,$(PLL_LIB)) \
+	MODES="$(SIGNOFF_MODES)" CORNERS="$(SIGNOFF_CORNERS)" PARTITION_INSTANCES="u_head0 u_head1 u_head2 u_head3"
+
+.PHONY: signoff signoff-head signoff-top check-scan-head-final check-scan-top-final figures-final handoff \
+	check-flat-timing check-flat-timing-selftest check-clock-insertion check-clock-insertion-selftest \
+	flat-dev-inputs
+
+flat-dev-inputs:
+	@mkdir -p $(FLAT_DEV)
+	@test -n "$(FLAT_DEV_HEAD_ODB)" -a -n "$(FLAT_DEV_TOP_ODB)" || { echo "no placed database of each level"; exit 1; }
+	ODB=$(FLAT_DEV_HEAD_ODB) OUT_DIR=$(FLAT_DEV) \
+	  $(OPENROAD) -threads 2 scripts/flat_timing.dev.tcl > $(FLAT_DEV)/head_raster.log 2>&1 \
+	  || { tail -n 20 $(FLAT_DEV)/head_raster.log; exit 1; }
+	ODB=$(FLAT_DEV_TOP_ODB) OUT_DIR=$(FLAT_DEV) LIBS="$(SRAM_LIB) $(PLL_LIB) $(PARTITION_LIB)" \
+	  $(OPENROAD) -threads 2 scripts/flat_timing.dev.tcl > $(FLAT_DEV)/ouzel_hmr.log 2>&1 \
+	  || { tail -n 20 $(FLAT_DEV)/ouzel_hmr.log; exit 1; }
+	@grep -h '^development inputs' $(FLAT_DEV)/head_raster.log $(FLAT_DEV)/ouzel_hmr.log
+
+# flat timing
+check-flat-timing: $(SRAM_LIB)
+	$(FLAT_ENV) DEVELOPMENT=$(FLAT_DEVELOPMENT) scripts/flat_timing.sh $(SIGNOFF_CHECKS)/flat_timing
+
+# The check must fail when a partition's parasitics are missing, and when
+# one partition instance is left without them.
+check-flat-timing-selftest: $(SRAM_LIB)
+	@mkdir -p $(SIGNOFF_CHECKS)
+	@if $(FLAT_ENV) PARTITION_SPEF=$(SIGNOFF_CHECKS)/missing.CORNER.spef DEVELOPMENT=0 \
+	    scripts/flat_timing.sh $(SIGNOFF_CHECKS)/flat_selftest_missing > $(SIGNOFF_CHECKS)/flat_selftest_missing.log 2>&1; then \
+	  echo "flat timing passed without the partition's parasitics"; exit 1; \
+	fi
+	@grep -q '^MISS .*missing.ss_100C_1v60.spef is missing' $(SIGNOFF_CHECKS)/flat_selftest_missing.log \
+	  && grep -q '^FLAT TIMING FAILED' $(SIGNOFF_CHECKS)/flat_selftest_missing.log \
+	  || { echo "flat timing failed without naming the missing parasitics"; tail -n 5 $(SIGNOFF_CHECKS)/flat_selftest_missing.log; exit 1; }
+	@echo "flat timing without the partition's parasitics:"; grep -E '^(MISS|FLAT)' $(SIGNOFF_CHECKS)/flat_selftest_missing.log | head -n 3
+	@if $(FLAT_ENV) MODES=func CORNERS=ss_100C_1v60 SPEF_INSTANCES="u_head0 u_head1 u_head2" DEVELOPMENT=0 \
+	    scripts/flat_timing.sh $(SIGNOFF_CHECKS)/flat_selftest_bare > $(SIGNOFF_CHECKS)/flat_selftest_bare.log 2>&1; then \
+	  echo "flat timing passed with u_head3 unannotated"; exit 1; \
+	fi
+	@grep -q '^func ss_100C_1v60: MISS [0-9]* loaded drivers without parasitics, first: u_head3/' $(SIGNOFF_CHECKS)/flat_selftest_bare.log \
+	  || { echo "flat timing failed without finding u_head3 unannotated"; tail -n 5 $(SIGNOFF_CHECKS)/flat_selftest_bare.log; exit 1; }
+	@echo "flat timing with u_head3 unannotated:"; grep -E 'MISS [0-9]* loaded|^FLAT' $(SIGNOFF_CHECKS)/flat_selftest_bare.log
+
+# clock insertion and skew
+check-clock-insertion: $(SRAM_LIB)
+	$(FLAT_ENV) DEVELOPMENT=$(FLAT_DEVELOPMENT) scripts/clock_insertion.sh $(SIGNOFF_CHECKS)/clock_insertion
+
+# The check must fail on limits tightened below any tree, and on one
+# partition flop whose clock comes 8 ns late.
+check-clock-insertion-selftest: $(SRAM_LIB)
+	@mkdir -p $(SIGNOFF_CHECKS)
+	@sed -e 's/^insertion_ns .*/insertion_ns 0.001/' -e 's/^skew_ns .*/skew_ns 0.0/' scripts/clock_insertion.limits \
+	  > $(SIGNOFF_CHECKS)/clock_insertion_tight.limits
+	@if $(FLAT_ENV) DEVELOPMENT=$(FLAT_DEVELOPMENT) scripts/clock_insertion.sh $(SIGNOFF_CHECKS)/clock_selftest_tight \
+	    $(SIGNOFF_CHECKS)/clock_insertion_tight.limits > $(SIGNOFF_CHECKS)/clock_selftest_tight.log 2>&1; then \
+	  echo "clock insertion passed limits of 0.001 ns"; exit 1; \
+	fi
+	@grep -q '^MISS [0-9]* of [0-9]* sinks later than 0.001 ns' $(SIGNOFF_CHECKS)/clock_selftest_tight.log \
+	  && grep -q '^MISS skew .* over 0.000 ns' $(SIGNOFF_CHECKS)/clock_selftest_tight.log \
+	  || { echo "clock insertion failed without both misses"; tail -n 5 $(SIGNOFF_CHECKS)/clock_selftest_tight.log; exit 1; }
+	@echo "clock insertion with tightened limits:"; grep -E '^(MISS|CLOCK)' $(SIGNOFF_CHECKS)/clock_selftest_tight.log
+	@if $(FLAT_ENV) DEVELOPMENT=$(FLAT_DEVELOPMENT) INJECT_LATE_NS=8.0 scripts/clock_insertion.sh \
+	    $(SIGNOFF_CHECKS)/clock_selftest_late > $(SIGNOFF_CHECKS)/clock_selftest_late.log 2>&1; then \
+	  echo "clock insertion passed a sink 8 ns late"; exit 1; \
+	fi
+	@target=$$(sed -n 's/^injected: .* to //p' $(SIGNOFF_CHECKS)/clock_selftest_late.log); \
+	  test -n "$$target" && grep -A 1 '^latest sinks' $(SIGNOFF_CHECKS)/clock_selftest_late.log | grep -q -F " $$target" \
+	  && grep -q '^MISS [0-9]* of [0-9]* sinks later than 5.500 ns' $(SIGNOFF_CHECKS)/clock_selftest_late.log \
+	  || { echo "clock insertion did not put the late sink first"; tail -n 5 $(SIGNOFF_CHECKS)/clock_selftest_late.log; exit 1; }
+	@echo "clock insertion with a late sink:"; grep -E '^(injected|MISS|CLOCK)' $(SIGNOFF_CHECKS)/clock_selftest_late.log; \
+	  grep -A 1 '^latest sinks' $(SIGNOFF_CHECKS)/clock_selftest_late.log
+
+# sign-off runs of both levels
+signoff-head:
+	signoff run signoff/head_raster.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/head_raster
+
+signoff-top:
+	signoff run signoff/ouzel_hmr.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ouzel_hmr
+
+# own checks on the final databases
+check-scan-head-final:
+	$(MAKE) --no-print-directory check-scan-head SCAN_HEAD_ODB=$(HEAD_FINAL_ODB)
+
+check-scan-top-final:
+	$(MAKE) --no-print-directory check-scan-top SCAN_TOP_ODB=$(TOP_FINAL_ODB) SCAN_PARTITION_ODB=$(HEAD_FINAL_ODB)
+
+figures-final:
+	$(MAKE) --no-print-directory figures FIGURES_PARTITION_ODB=$(HEAD_FINAL_ODB) FIGURES_TOP_ODB=$(TOP_FINAL_ODB)
+
+# Every step runs, whatever the one before gave, so that every miss is known.
+# A step is a target, the kind of its verdict, and the key under which
+# signoff/pending may hold an own check's miss.
+SIGNOFF_STEPS ?= head-finish:build head-views:build top-finish:build \
+	signoff-head:signoff signoff-top:signoff \
+	check-scan-head-final:check:scan_head check-scan-top-final:check:scan_top check-xsim:check:xsim \
+	check-flat-timing:check:flat_timing check-clock-insertion:check:clock_insertion figures-final:check:figures
+SIGNOFF_PENDING ?= signoff/pending
+SIGNOFF_VERDICTS := ^(SCAN SHIFT|XSIM|FLAT TIMING|CLOCK INSERTION) (PASSED|FAILED)|^FIGURES (DONE|FAILED)
+
+signoff:
+	@rm -rf $(SIGNOFF_CHECKS)/steps
+	@mkdir -p $(SIGNOFF_CHECKS)/steps
+	@for step in $(SIGNOFF_STEPS); do \
+	  IFS=: read -r target kind key <<< "$$step"; \
+	  log=$(SIGNOFF_CHECKS)/steps/$$target.log; \
+	  echo "signoff: $$target, log in $$log"; \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$target > $$log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  case $$kind in \
+	    build) \
+	      if [ $$status = 0 ]; then verdict=DONE; else verdict=ERROR; fi ;; \
+	    signoff) \
+	      verdict=$$(grep -E -o '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $$log | tail -n 1 | cut -d ' ' -f 2); \
+	      [ -n "$$verdict" ] || verdict=ERROR; \
+	      [ "$$verdict" = PARTIAL ] && verdict=FAIL; \
+	      [ "$$verdict" = OPEN -a $$status != 0 ] && verdict=ERROR ;; \
+	    check) \
+	      line=$$(grep -E '$(SIGNOFF_VERDICTS)' $$log | tail -n 1); \
+	      if [ -z "$$line" ]; then verdict=ERROR; \
+	      elif [ $$status = 0 ] && echo "$$line" | grep -q -E 'PASSED|DONE'; then verdict=PASS; \
+	      elif [ $$status != 0 ] && echo "$$line" | grep -q FAILED; then \
+	        if grep -q -E "^$$key([[:space:]]|$$)" $(SIGNOFF_PENDING) 2> /dev/null; then verdict=OPEN; else verdict=FAIL; fi; \
+	      else verdict=ERROR; fi ;; \
+	  esac; \
+	  echo "$$target $$kind $$verdict $$status $$seconds" >> $(SIGNOFF_CHECKS)/steps/summary; \
+	  tail -n 3 $$log | sed 's/^/  /'; \
+	done
+	@echo; printf "%-24s %-8s %-8s %6s %8s\n" step kind verdict status seconds | tee $(SIGNOFF_CHECKS)/summary.txt
+	@while read -r target kind verdict status seconds; do \
+	  printf "%-24s %-8s %-8s %6s %8s\n" $$target $$kind $$verdict $$status $$seconds; \
+	done < $(SIGNOFF_CHECKS)/steps/summary | tee -a $(SIGNOFF_CHECKS)/summary.txt
+	@bad=$$(awk '$$3 == "FAIL" || $$3 == "ERROR"' $(SIGNOFF_CHECKS)/steps/summary | wc -l); \
+	  if [ $$bad -gt 0 ]; then echo "SIGNOFF STEPS FAILED: $$bad of $$(wc -l < $(SIGNOFF_CHECKS)/steps/summary)" \
+	    | tee -a $(SIGNOFF_CHECKS)/summary.txt; exit 1; fi; \
+	  echo "SIGNOFF STEPS DONE: no step failed" | tee -a $(SIGNOFF_CHECKS)/summary.txt
+
+# hand-off views of both levels, each as its place in build/handoff and its source
+HANDOFF_FILES := \
+	$(foreach level,head_raster ouzel_hmr,$(level)/$(level).gds $(level)/$(level).lef $(level)/$(level).v \
+	  $(foreach corner,$(VIEW_CORNERS),$(level)/$(level)_$(corner).lib) \
+	  $(foreach corner,$(SIGNOFF_CORNERS),$(level)/$(level)_$(corner).spef) \
+	  $(foreach mode,$(SIGNOFF_MODES),$(level)/$(level)_$(mode).sdc)) \
+	$(foreach view,$(PLL_VIEWS),ouzel_pll/$(notdir $(view)))
+HANDOFF_SOURCES := \
+	$(foreach level,HEAD TOP,$($(level)_FINAL_GDS) $($(level)_ABSTRACT) $($(level)_FINAL_NETLIST) \
+	  $(foreach corner,$(VIEW_CORNERS),$(subst CORNER,$(corner),$($(level)_LIBERTY))) \
+	  $(foreach corner,$(SIGNOFF_CORNERS),$(subst CORNER,$(corner),$($(level)_FINAL_SPEF))) \
+	  $(foreach mode,$(SIGNOFF_MODES),$(subst MODE,$(mode),$($(level)_MODE_SDC)))) \
+	$(PLL_VIEWS)
+
+handoff:
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)
+	@missing=0; \
+	for source in $(HANDOFF_SOURCES); do \
+	  if [ ! -s $$source ]; then echo "handoff: $$source is missing or empty"; missing=$$((missing + 1)); fi; \
+	done; \
+	if [ $$missing -gt 0 ]; then echo "HANDOFF FAILED: $$missing of $(words $(HANDOFF_SOURCES)) files missing"; exit 1; fi
+	@files=($(HANDOFF_FILES)); sources=($(HANDOFF_SOURCES)); \
+	test $${#files[@]} = $${#sources[@]} || { echo "HANDOFF FAILED: $${#files[@]} places for $${#sources[@]} files"; exit 1; }; \
+	echo "# Ouzel-HMR hand-off, written by make handoff" > $(HANDOFF)/MANIFEST; \
+	printf "%-46s %11s  %-64s  %s\n" "# file" bytes sha256 source >> $(HANDOFF)/MANIFEST; \
+	for index in $${!files[@]}; do \
+	  file=$${files[$$index]}; source=$${sources[$$index]}; \
+	  mkdir -p $(HANDOFF)/$$(dirname $$file); \
+	  cp $$source $(HANDOFF)/$$file || exit 1; \
+	  printf "%-46s %11d  %-64s  %s\n" $$file $$(stat -c %s $(HANDOFF)/$$file) \
+	    $$(sha256sum $(HANDOFF)/$$file | cut -d ' ' -f 1) $$source >> $(HANDOFF)/MANIFEST; \
+	done
+	@cat $(HANDOFF)/MANIFEST
+	@echo "HANDOFF DONE: $$(grep -c -v '^#' $(HANDOFF)/MANIFEST) files in $(HANDOFF)"
