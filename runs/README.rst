@@ -68,3 +68,13 @@ clock tree uses ideal clocks.
      - not reached
      - 43,236 instances, 370,002 um2 (61%) after the tree
      - 257ed1f
+   * - R06
+     - head_raster
+     - GDS, sign-off (SIGNOFF PASS)
+     - +0.620
+     - 0
+     - +0.425 / +0.076 (flow); +0.075 worst at sign-off
+     - 0
+     - clean (signoff drc, lvs, antenna)
+     - 362,520 um2 of cells in 622,210 um2, 62% after routing
+     - 0bfee31
