@@ -19,6 +19,11 @@ proc flow::bus_liberty {file} {
   set lines [split [read $channel] "\n"]
   close $channel
 
+  # A netlist with bus ports gets bus groups from the writer itself.
+  if {[lsearch -regexp $lines {^\s*bus\s*\(}] >= 0} {
+    return
+  }
+
   # Collect the pin groups of bus bits, in their order in the cell.
   set kept {}
   set buses {}
