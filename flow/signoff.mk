@@ -134,7 +134,7 @@ figures-final:
 # Every step runs, whatever the one before gave, so that every miss is known.
 # A step is a target, the kind of its verdict, and the key under which
 # signoff/pending may hold an own check's miss.
-SIGNOFF_STEPS ?= head-finish:build head-views:build top-finish:build \
+SIGNOFF_STEPS ?= head-finish:build head-views:build top-finish:build top-abstract:build \
 	signoff-head:signoff signoff-top:signoff \
 	check-scan-head-final:check:scan_head check-scan-top-final:check:scan_top check-xsim:check:xsim \
 	check-flat-timing:check:flat_timing check-clock-insertion:check:clock_insertion figures-final:check:figures

@@ -135,13 +135,38 @@ if {abs($gap) > $cts(balance_tolerance)} {
 # Each pin takes the leaf within reach whose arrival, with an allowance for
 # the wire to the pin, comes nearest the registers' mean. The nearest leaf
 # alone put an idle port 464 um from its buffer and 0.9 ns after the mean.
+# A leaf behind a clock gate would stop the SRAM with its registers, so only
+# leaves whose path to the root passes no gate are taken.
+proc ungated_clock {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock]} {
+      return 1
+    }
+    if {[string match *dlclkp* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
   if {![scan::is_register $inst]} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
-  if {$net ne "NULL" && [scan::clock_source $net] eq $scan(source,core)} {
+  if {$net ne "NULL" && [scan::clock_source $net] eq $scan(source,core) && [ungated_clock $net]} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         lappend leaves [list $net [$iterm getInst]]
@@ -157,6 +182,7 @@ if {[llength $leaves] == 0} {
   flow::fail "cts: no clocked register to take the SRAM clock pins"
 }
 set register_mean [clock::register_mean]
+set ::sram_clock_count 0
 foreach iterm $sram_clock_pins {
   lassign [lindex [iterm_shapes [$iterm getInst] [[$iterm getMTerm] getName]] 0] layer px0 py0 px1 py1
   set pin_x [dbu [expr {($px0 + $px1) / 2.0}]]
@@ -179,10 +205,21 @@ foreach iterm $sram_clock_pins {
   if {$best eq ""} {
     flow::fail "cts: no leaf of the register tree within $cts(sram_reach) um of [[$iterm getInst] getName]"
   }
-  $iterm connect $best
+  # A clock buffer at the pin drives it, since the wire from a distant leaf
+  # alone gave the pin too much slew.
+  incr ::sram_clock_count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts(sram_buffer)] sram_clock_buffer_$::sram_clock_count]
+  set local [odb::dbNet_create $block sram_clock_net_$::sram_clock_count]
+  $local setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm X] connect $local
+  $iterm connect $local
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
   puts [format "cts: %s/%s on %s, %.0f um from its leaf buffer" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$best getName] $best_distance]
 }
+global_connect
 detailed_placement
 
 # The port budgets count from the tree's mean arrival, so the SDC is read

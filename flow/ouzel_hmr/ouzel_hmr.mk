@@ -60,7 +60,7 @@ TOP_ECO_INPUTS := $(TOP)/stamps/route $(TOP_FLOW)/eco.tcl flow/lib/eco.tcl $(TOP
 TOP_FINISH_INPUTS := $(TOP)/stamps/eco $(TOP_FLOW)/finish.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_SDC) \
 	$(wildcard $(PARTITION_GDS) $(PLL_GDS))
 
-.PHONY: top-synth top-views top-floorplan top-pdn top-place top-groute top-eco top-image top-check-floorplan \
+.PHONY: top-synth top-views top-floorplan top-pdn top-place top-groute top-eco top-abstract top-image top-check-floorplan \
 	top-check-floorplan-selftest top-ci clean-top top-cts top-route-global top-route top-finish top-image-route \
 	check-scan-top check-scan-top-selftest
 
@@ -210,3 +210,16 @@ top-ci: top-synth top-place top-check-floorplan top-check-floorplan-selftest
 
 clean-top:
 	rm -rf $(TOP)
+
+# hand-off views of the top, one corner a session
+top-abstract: top-finish
+	@mkdir -p $(TOP)/logs
+	@rm -f $(TOP)/ouzel_hmr.lef $(TOP)/ouzel_hmr_*.lib
+	@for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	  echo "ouzel_hmr views: $$corner"; \
+	  $(TOP_ENV) CORNER=$$corner $(OPENROAD) $(TOP_FLOW)/views.tcl > $(TOP)/logs/views_$$corner.log 2>&1 \
+	    || { tail -n 30 $(TOP)/logs/views_$$corner.log; exit 1; }; \
+	  test -s $(TOP)/ouzel_hmr_$$corner.lib || { echo "ouzel_hmr views: no Liberty for $$corner"; exit 1; }; \
+	done
+	@test -s $(TOP)/ouzel_hmr.lef || { echo "ouzel_hmr views: no abstract"; exit 1; }
+	@ls -l $(TOP)/ouzel_hmr.lef $(TOP)/ouzel_hmr_*.lib

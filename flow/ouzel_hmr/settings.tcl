@@ -113,7 +113,8 @@ set cts(delay_buffer) sky130_fd_sc_hd__clkbuf_16
 # the builder names the main tree's buffers after its net
 set cts(tree_suffix) _core_clock
 set cts(gate_reach) 1200
-set cts(sram_reach) 500
+set cts(sram_reach) 1500
+set cts(sram_buffer) sky130_fd_sc_hd__clkbuf_8
 # ns per um of clock wire from a leaf buffer, for choosing an SRAM's leaf
 set cts(wire_delay) 0.0008
 set cts(balance_tolerance) 0.20
