@@ -84,8 +84,10 @@ or run marked planned has not been run yet.
        every SRAM of a row.
      - serious
      - a macro grid lays met5 straps over each turned SRAM's ring lines
-     - the top's supply check at placement (pass, run R04); all eight SRAMs
-       in the top's IR report (planned)
+     - the top's supply check at placement (pass, run R04) and sign-off's
+       grid check of the routed top (pass, run R07); the IR report of all
+       eight SRAMs (open, run R07: the drop analysis needs the top's
+       netlist with bus ports)
    * - DR-8
      - bank pins face the PLL halo and the neighbouring bank
      - A bank beside the PLL has about 200 um of its west face inside the
@@ -94,8 +96,9 @@ or run marked planned has not been run yet.
      - serious
      - cell columns on both long faces of every bank and between the halo and
        ``u_bank0``, every macro's orientation stated
-     - top floorplan check (pass, run R04); global routing of the top
-       without overflow (open, run R04)
+     - top floorplan check (pass, run R04); global route of the routed top
+       with an overflow of 17, mended by detailed routing, and sign-off's
+       routing, lvs and macros checks (run R07)
    * - DR-9
      - bank capacity runs out near 1.9 rows a profile
      - At 4 rows a profile the banks need 9,216 operations per 1,100 cycles
@@ -112,7 +115,8 @@ or run marked planned has not been run yet.
      - minor
      - channel sized from a track count (about 115 um), outline about
        2.70 x 2.16 mm
-     - global routing of the top without overflow (open, run R04)
+     - global route of the top with an overflow of 17 after the read
+       columns were cleared, mended by detailed routing (run R07)
    * - DR-11
      - a 10% derate understates the SRAM at ss and ff
      - The kit's flops are 2.1 times slower at ss than at tt, so the SRAM's
@@ -121,8 +125,9 @@ or run marked planned has not been run yet.
      - minor
      - SRAM arcs derated by 2.1 at ss and 0.62 at ff, SRAM path figures
        marked as estimates
-     - SDC derates in the placement timing of both levels (run R03, R04);
-       sign-off timing (planned)
+     - SDC derates in the placement timing of both levels (run R03, R04)
+       and in sign-off timing at ss, tt and ff (run R06 passes; run R07
+       misses setup at ss on row output paths, not on SRAM paths)
    * - DR-12
      - the core clock never leaves the block
      - The profile-extraction and DMA blocks are specified as synchronous to
@@ -133,7 +138,8 @@ or run marked planned has not been run yet.
        specification states
      - every bench run clocks its sources from ``core_clk_out`` and checks
        its period (pass, run R02); the port's place in the clock tree and
-       its timing after the tree (planned)
+       its timing after the tree (open: the routed top of run R07 carries
+       it, and flat timing lists the port as an unconstrained endpoint)
    * - DR-13
      - ``low_row`` has no valid state
      - Heads are enabled before their first header. ``low_row`` still holds

@@ -13,8 +13,12 @@ specification.
 Hand-off
 --------
 
-A build from a clean checkout makes every view below with make. None of them
-is kept in the repository.
+A build from a clean checkout makes every view below with make, and
+``make handoff`` collects them in ``build/handoff`` with a manifest of sizes
+and checksums. None of them is kept in the repository. The SDC files source
+the sign-off tool's helper for port budgets (``at_mean_arrival``), so at chip
+level those lines must be replaced by the clock and reference pin that the
+helper would give.
 
 .. list-table:: Hand-off views
    :header-rows: 1

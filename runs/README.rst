@@ -78,3 +78,20 @@ clock tree uses ideal clocks.
      - clean (signoff drc, lvs, antenna)
      - 362,520 um2 of cells in 622,210 um2, 62% after routing
      - 0bfee31
+   * - R07
+     - ouzel_hmr
+     - GDS, sign-off (SIGNOFF FAIL, misses in ``signoff/pending``)
+     - -1.792 at sign-off (+0.341 before the ECO stage)
+     - -15.451 (flow, final)
+     - +0.187 / +0.028 (flow); +0.017 worst at sign-off
+     - 17 at global route
+     - lvs clean; 1 drc marker, 3 routing markers, 4 antenna nets
+     - 210,570 um2 of the top's own cells in a 3365.2 x 2692.2 um die
+     - 75e6f95
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f113b08, the last commit that changes
+``rtl/``. Runs R06 and R07 were made on it. Later RTL changes need a reason
+from a report, a review or a failing test.

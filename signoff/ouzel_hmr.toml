@@ -73,25 +73,19 @@ reason = "APB reset pin, asserted at once and released through the APB reset syn
 
 [[crossing]]
 scheme = "reset"
-from = ["u_clock_reset.u_lock_sync.stage2_q", "u_clock_reset.u_core_reset.stage2_q", "u_clock_reset.u_apb_reset.stage2_q"]
+from = ["u_clock_reset.lock_ref_reg", "u_clock_reset.u_core_reset.stage2_q", "u_clock_reset.u_apb_reset.stage2_q"]
 modes = ["func"]
 reason = "each domain's reset, and the lock that releases the core reset, enter the other domain only through the clear of a synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "apb_presetn", "test_mode"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers, so the tester drives both resets straight from the pins and holds them while the chains shift"
-
-[[crossing]]
 scheme = "synchroniser"
-from = ["pll_lock"]
+from = ["u_pll.lock"]
 reason = "the PLL's lock is asynchronous to every clock and is taken by a two-stage synchronizer in the reference and APB domains"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.xfer_req", "u_regs.xfer_ack"]
-reason = "request and acknowledge of the four-phase APB handshake, one level each"
+from = ["u_regs.u_req_sync.d_reg", "u_regs.u_ack_sync.d_reg"]
+reason = "request and acknowledge of the four-phase APB handshake, one level each, from the launching flop of each synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -119,3 +113,9 @@ reason = "the scan chains are stitched after synthesis, and functional mode hold
 [power]
 mode = "func"
 workload = "test=workload"
+
+# unread inputs
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register is wider than 16 bits, so a write ignores bits 31:16"

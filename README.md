@@ -9,56 +9,69 @@ merges the four cell streams into an 8-row band of the map in four SRAM banks,
 keeps the highest height of each cell, and sends finished rows out on a 64-bit
 stream. A PLL inside the block makes the core clock from a 25 MHz reference.
 
-![Placed top level](runs/images/ouzel_hmr_place.png)
+![Routed top level](runs/images/ouzel_hmr_final.png)
 
-The design is not signed off. Both levels are placed; clock trees, routing,
-GDS and the full sign-off run are the next stage of work. The picture shows
-the placed top, with the four partitions along the north edge.
+Both levels are routed to GDS. The partition signs off (SIGNOFF PASS in run
+R06). The top's full sign-off run is R07, and every check that it misses
+stands in `signoff/pending` with its figure. The picture shows the routed
+top, with the four partitions along the north edge, the line-buffer SRAMs
+under them and the four bank SRAMs along the south edge.
+
+The RTL is frozen at commit f113b08. Later RTL changes need a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| partition placed at 75 MHz, worst setup slack at ss, ideal clocks | -0.67 ns or better at placement | +0.418 ns, TNS 0; ff +5.640 ns | R03, fafae27 |
-| top placed at 75 MHz, worst setup slack at ss, ideal clocks | -0.67 ns or better at placement | +1.128 ns, TNS 0; ff +4.455 ns | R04, cfeabfb |
-| hold at placement, ss / ff | not negative | partition +0.281 / +0.045 ns, top +0.535 / +0.132 ns | R03, R04 |
+| partition sign-off | SIGNOFF PASS | PASS, 27 checks, both modes, every corner | R06, 0bfee31 |
+| partition worst setup / hold slack, sign-off | not negative | +0.620 / +0.075 ns | R06, 0bfee31 |
+| partition power at the workload | reported | 38.08 mW | R06, 0bfee31 |
+| top sign-off | SIGNOFF PASS | FAIL: 19 checks pass (lvs, equiv, bench, mutants among them) and 11 fail; structure and crossings pass with the configuration as committed, the other nine stand in `signoff/pending` | R07, 75e6f95 |
+| top worst setup / hold slack, sign-off | not negative | -1.792 / +0.017 ns | R07, 75e6f95 |
+| flat timing, both levels, func and shift at ss and ff | no negative slack | func ss setup -2.166 ns, hold met everywhere | R07, 75e6f95 |
+| insertion delay from `u_pll/clk_out` at ss | at most 5.5 ns | 4.351 to 5.851 ns | R07, 75e6f95 |
+| skew over both levels | at most 0.8 ns | 1.500 ns | R07, 75e6f95 |
+| top global route | no overflow | 17, mended by detailed routing | R07, 75e6f95 |
+| scan chains | 2 in each partition, 8 core and 1 APB at the top | 9 chains of 3,142 to 3,144 and 69 flops; flushed on a trial build, on R07 not yet | R07, 75e6f95 |
 | workload cycles per 512-point profile | at most 1,100 | 1,088 | R02, 5b58df1 |
 | two rows of advance per profile | rate reported | 2,041 cycles a profile | R02, 5b58df1 |
-| bench runs | all pass | 12 of 12 (16 of 16 items) | R02, 5b58df1 |
-| line and branch coverage | at least 90% | 99.2% and 98.6% | R02, 5b58df1 |
-| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | R02, 5b58df1 |
-| partition cells | 17,000 planned, 51,000 allowed | 42,734 (2.5 times the plan) | R03, fafae27 |
-| partition at 50% utilization | square | 788.8 um square, 0.497 at floorplan | R03, fafae27 |
-| top cells of its own | 11,000 planned, 33,000 allowed | 14,269 | R04, cfeabfb |
-| outline | 1.25:1, about 2.70 x 2.16 mm in the plan | 3365.2 x 2692.2 um, set by the partitions' width | R04, cfeabfb |
-| channels between partitions | at most 30 um | 30 um | R04, cfeabfb |
-| global route of the top | no overflow | 294 | R04, cfeabfb |
-| insertion delay, skew, IR drop, DRC, LVS, sign-off timing | 5.5 ns, 0.8 ns, 2% | not run yet | |
+| bench runs | all pass | 12 of 12 (16 of 16 items) | R02, 76c7747 |
+| line and branch coverage, all runs | at least 90% | 99.2% and 98.6% (top), 99.6% and 99.0% (partition) | R02, R06 |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | R02, 76c7747 |
+| mutants caught, partition | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | R02, R06 |
+| partition cells | 17,000 planned | 42,734 (2.5 times the plan) | R03, fafae27 |
+| partition utilization after routing | | 62% of a 788.8 um square | R06, 0bfee31 |
+| top cells of its own | 11,000 planned | 14,269 at synthesis | R04, cfeabfb |
+| outline | 1.25:1, about 2.70 x 2.16 mm in the plan | 3365.2 x 2692.2 um, set by the partitions' width | R04, R07 |
+| channels between partitions | at most 30 um | 30 um | R04, R07 |
 
-Timing before the clock tree uses ideal clocks, the SRAMs' typical-only
-view with the SDC's derate, and at the top the partition's view of a placed
-block, so these figures are estimates.
+Timing figures of the top count its own paths with the partition's timing
+view. Flat timing across both levels, with every instance's extracted
+parasitics, is the project's own check (`make check-flat-timing`).
 
 ### Closed and open
 
 Closed: the specification and interface specification, the reference model
-and its cases, the RTL of both levels, the PLL's views, the bench with its
-throughput figure, coverage and mutants, the constraints of both modes and
-levels, and placement of both levels on the designed floorplan at 75 MHz.
+and its cases, the RTL of both levels (frozen), the PLL's views, the bench
+with its throughput figure, coverage and mutants, the constraints of both
+modes and levels, the partition from RTL to a signed-off GDS, and the top to
+a routed GDS with its scan chains through the partitions.
 
 Open:
 
+* The top's sign-off misses (run R07, all in `signoff/pending`): setup at ss
+  after the ECO stage, whose weak repeaters also leave slew and capacitance
+  misses; clock insertion delay, skew, port-register skew and clock pin
+  slew; 4 antenna nets; 3 routing markers at the PLL halo; one m4.1 marker
+  at `u_head3`; and gatesim, power and IR drop, which need bus ports in the
+  top's netlist (now in its synthesis, not yet through a full build).
+* The head stream ports reach the partitions without a top port buffer.
 * The partition is 2.5 times its planned size, so the outline is wider than
-  the plan's 2.70 mm. Splitting the remaining multipliers would let a smaller
-  synthesis recipe meet timing (run R03).
-* Global routing of the top leaves an overflow of 294 over `u_bank2` (run R04).
-* A first back-end trial of the partition (run R05) built its clock tree,
-  with -0.217 ns of setup slack at ss and clean hold after the tree, but its
-  global route overflows in the south-east corner of the core, so no routed
-  database or GDS exists at either level.
-* The top's clock tree, routing of both levels, GDS, the full `signoff` run,
-  flat timing, insertion delay, skew and IR drop have not been run.
-* Three mutants survive, each explained in run R02.
+  the plan's 2.70 mm (run R03).
+* Two top and five partition mutants survive, each explained in run R02.
+* `make signoff` has run step by step on the build folder, not yet from a
+  clean checkout in one go.
 
 ## Building and testing
 
@@ -68,20 +81,30 @@ test cases equal the generator's output, runs the bench and coverage at both
 levels and the mutants through `signoff`, and runs the four-state reset
 simulation. It then takes the partition through synthesis, floorplan, power
 grid and placement with its floorplan, flow and scan shift checks, writes the
-partition's views, takes the top through synthesis, floorplan, power grid
-and placement with its floorplan check, and runs the early sign-off on both
-placed levels. Each of the project's own checks has a self-test that feeds
-it a bad input and expects it to fail. From a clean checkout it took 15 min 44 s
-on this 15-core machine (commit bb98ab1).
+partition's views, takes the top through synthesis, floorplan, power grid and
+placement with its scan chains and floorplan check, and runs the early
+sign-off on both placed levels. Each of the project's own checks has a
+self-test that feeds it a bad input and expects it to fail. From a clean
+checkout it took 16 min 7 s on this 15-core machine (commit 75e6f95).
+
+Routing, GDS and the full sign-off take about two hours and are outside CI.
+`make signoff` runs every step from a clean checkout and prints a table of
+verdicts: both levels to GDS, the views, `signoff run` on each level, then the
+own checks (scan shift on both final netlists, the four-state simulation,
+flat timing, clock insertion and skew, and the figures). A step whose miss is
+listed in `signoff/pending` under its own key counts as open, not failed.
 
 | command | what it does |
 |---|---|
 | `make ci` | everything CI runs |
-| `make head-place`, `make head-views` | partition through placement, and its abstract and timing views |
-| `make top-place` | top through placement, on the partition's views |
-| `make top-groute` | global route of the placed top, for its congestion |
-| `make top-ci` | top synthesis, floorplan, power grid and placement with the top floorplan check and its self-test |
-| `make checks`, `make checks-selftest` | scan shift, four-state reset simulation and floorplan figures, and their bad-input runs |
+| `make head-finish`, `make head-views` | partition to GDS, and its abstract and timing views |
+| `make top-finish`, `make top-abstract` | top to GDS on the partition's views, and its own views |
+| `make signoff` | every level rebuilt and signed off, then the own checks |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels and the PLL views in `build/handoff` |
+| `make check-flat-timing` | both levels flat, extracted, every mode at ss and ff |
+| `make check-clock-insertion` | insertion delay from `u_pll/clk_out` and skew over every register and SRAM clock pin of both levels |
+| `make check-scan-head`, `make check-scan-top` | scan shift simulation of the partition and of the top with its partitions |
+| `make checks`, `make checks-selftest` | the own checks and their bad-input runs |
 | `python3 model/make_cases.py` | regenerates every test case in `tests/cases/` |
 | `signoff run signoff/ouzel_hmr.toml --only bench` | the bench at the top |
 
@@ -103,6 +126,6 @@ the sky130A kit with its SRAM macros (`$PDK_ROOT`). Build output goes to
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC of each mode and level |
 | `flow/` | implementation flow: Tcl library, per-level scripts, CI make file |
-| `scripts/` | floorplan and scan checks of both levels |
+| `scripts/` | the own checks: floorplan, scan shift, four-state simulation, flat timing, clock insertion, figures |
 | `signoff/` | sign-off configurations and the specification's locked limits |
 | `runs/` | runs table and run records |
