@@ -40,7 +40,11 @@ foreach inst [$block getInsts] {
 # Repair at global route was left out (it ran for over 8 minutes), and the
 # routed nets broke the slew limit on 357 pins at ss, so the drivers are
 # repaired here against the extracted load.
+# Weak repeaters are kept out: a clkbuf_1 put in by this repair at the west
+# edge of u_bank2 drove 1 mm of wire over the banks, with 5.1 ns of slew.
+set_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1}
 repair_design -slew_margin $route(eco_margin) -cap_margin $route(eco_margin)
+repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
 
 # Only new and resized cells move, and the routed cells are held.
 set held {}

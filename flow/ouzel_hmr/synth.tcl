@@ -61,7 +61,8 @@ puts $channel "set_load $synth(abc_load_ff)"
 close $channel
 abc -liberty $liberty {*}$dont_use -script $synth(abc_script) -constr $constraints -D $synth(abc_delay_ps)
 
-splitnets -ports
+# Ports stay buses, as in the RTL, for gate-level simulation against it.
+splitnets
 opt_clean -purge
 hilomap -singleton -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
 insbuf -buf sky130_fd_sc_hd__buf_4 A X
