@@ -33,7 +33,7 @@ report, a review or a failing test.
 | insertion delay from `u_pll/clk_out` at ss | at most 5.5 ns | 4.351 to 5.851 ns | R07, 75e6f95 |
 | skew over both levels | at most 0.8 ns | 1.500 ns | R07, 75e6f95 |
 | top global route | no overflow | 17, mended by detailed routing | R07, 75e6f95 |
-| scan chains | 2 in each partition, 8 core and 1 APB at the top | 9 chains of 3,142 to 3,144 and 69 flops; flushed on a trial build, on R07 not yet | R07, 75e6f95 |
+| scan chains | 2 in each partition, 8 core and 1 APB at the top | 9 chains of 3,142 to 3,144 and 69 flops, all flushed on the final netlists | R07, 75e6f95 |
 | workload cycles per 512-point profile | at most 1,100 | 1,088 | R02, 5b58df1 |
 | two rows of advance per profile | rate reported | 2,041 cycles a profile | R02, 5b58df1 |
 | bench runs | all pass | 12 of 12 (16 of 16 items) | R02, 76c7747 |
