@@ -153,6 +153,33 @@ Own checks on the same databases:
 
 Each miss stands in ``signoff/pending``.
 
+Floorplan figures
+-----------------
+
+``make figures-final`` measures the final databases of both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - top die
+     - 3365.20 x 2692.16 um, 9.060 mm2 (core 8.819 mm2)
+   * - partition die
+     - 788.80 x 788.80 um, 0.622 mm2
+   * - partition utilization, without taps and fill
+     - 0.599 in each of ``u_head0`` to ``u_head3`` (0.497 at floorplan)
+   * - top utilization of the core less macros, without taps and fill
+     - 0.052
+   * - channels between partitions
+     - 30.00 um
+   * - channel between the bank and line-buffer SRAM rows
+     - 117.30 um
+   * - read columns between bank pairs
+     - 60.00 um
+   * - gap under the partitions
+     - 360.92 um
+
 Open
 ----
 

@@ -41,10 +41,12 @@ report, a review or a failing test.
 | mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | R02, 76c7747 |
 | mutants caught, partition | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | R02, R06 |
 | partition cells | 17,000 planned | 42,734 (2.5 times the plan) | R03, fafae27 |
-| partition utilization after routing | | 62% of a 788.8 um square | R06, 0bfee31 |
+| partition utilization after routing, without taps and fill | | 0.599 of a 788.8 um square (each of four) | R06, R07 |
 | top cells of its own | 11,000 planned | 14,269 at synthesis | R04, cfeabfb |
 | outline | 1.25:1, about 2.70 x 2.16 mm in the plan | 3365.2 x 2692.2 um, set by the partitions' width | R04, R07 |
-| channels between partitions | at most 30 um | 30 um | R04, R07 |
+| channels between partitions | at most 30 um | 30.00 um | R07, 75e6f95 |
+| channel between the SRAM rows | about 115 um by track count | 117.30 um | R07, 75e6f95 |
+| top die area, utilization of the core less macros | | 9.060 mm2, 0.052 | R07, 75e6f95 |
 
 Timing figures of the top count its own paths with the partition's timing
 view. Flat timing across both levels, with every instance's extracted
