@@ -154,6 +154,8 @@ passed and six had nothing to judge. Its summary is in
      - 1.197 m
    * - mutants caught, all / control
      - 27 of 30 / 18 of 20
+   * - line and branch coverage of the partition
+     - 99.656% / 99.005%
 
 The partition's bench runs are the top's, through ``ouzel_tb.dut.u_head0`` to
 ``u_head3``. Five mutants survive: three that the bench cannot reach with

@@ -103,8 +103,9 @@ Sign-off
 ``signoff run signoff/ouzel_hmr.toml --record`` on this database reads
 SIGNOFF FAIL. The summary is in ``runs/signoff/ouzel_hmr_func_shift.txt`` and
 the figures in ``runs/signoff.csv``. Nineteen checks pass, among them lvs
-with the partition's layout in place, equiv, rtl, bench, coverage, mutants,
-placement, grid, macros, levels, constrained, sdc and exceptions.
+with the partition's layout in place, equiv, rtl, bench, coverage (99.224%
+of lines, 98.63% of branches), mutants (28 of 30, 20 of 20), placement,
+grid, macros, levels, constrained, sdc and exceptions.
 
 .. list-table::
    :header-rows: 1

@@ -37,9 +37,9 @@ report, a review or a failing test.
 | workload cycles per 512-point profile | at most 1,100 | 1,088 | R02, 5b58df1 |
 | two rows of advance per profile | rate reported | 2,041 cycles a profile | R02, 5b58df1 |
 | bench runs | all pass | 12 of 12 (16 of 16 items) | R02, 76c7747 |
-| line and branch coverage, all runs | at least 90% | 99.2% and 98.6% (top), 99.6% and 99.0% (partition) | R02, R06 |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | R02, 76c7747 |
-| mutants caught, partition | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | R02, R06 |
+| line and branch coverage, all runs | at least 90% | 99.2% and 98.6% (top), 99.7% and 99.0% (partition) | R07, R06 |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | R07, 75e6f95 |
+| mutants caught, partition | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | R06, 0bfee31 |
 | partition cells | 17,000 planned | 42,734 (2.5 times the plan) | R03, fafae27 |
 | partition utilization after routing, without taps and fill | | 0.599 of a 788.8 um square (each of four) | R06, R07 |
 | top cells of its own | 11,000 planned | 14,269 at synthesis | R04, cfeabfb |
