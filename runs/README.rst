@@ -88,10 +88,20 @@ clock tree uses ideal clocks.
      - lvs clean; 1 drc marker, 3 routing markers, 4 antenna nets
      - 210,570 um2 of the top's own cells in a 3365.2 x 2692.2 um die
      - 75e6f95
+   * - R08
+     - ouzel_hmr
+     - GDS, sign-off (SIGNOFF FAIL, misses in ``signoff/pending``)
+     - -0.223 at sign-off
+     - -0.141 (flow, final)
+     - +0.106 / +0.009 (flow); -0.008 at tt at sign-off
+     - 17 at global route
+     - lvs clean; 1 drc marker, 3 routing markers, 8 antenna nets
+     - 211,135 um2 of the top's own cells
+     - d011e8f
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit f113b08, the last commit that changes
-``rtl/``. Runs R06 and R07 were made on it. Later RTL changes need a reason
+``rtl/``. Runs R06, R07 and R08 were made on it. Later RTL changes need a reason
 from a report, a review or a failing test.

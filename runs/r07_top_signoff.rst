@@ -101,8 +101,8 @@ Sign-off
 --------
 
 ``signoff run signoff/ouzel_hmr.toml --record`` on this database reads
-SIGNOFF FAIL. The summary is in ``runs/signoff/ouzel_hmr_func_shift.txt`` and
-the figures in ``runs/signoff.csv``. Nineteen checks pass, among them lvs
+SIGNOFF FAIL. Its summary and figures were replaced by run R08's in
+``runs/signoff/`` and ``runs/signoff.csv``. Nineteen checks pass, among them lvs
 with the partition's layout in place, equiv, rtl, bench, coverage (99.224%
 of lines, 98.63% of branches), mutants (28 of 30, 20 of 20), placement,
 grid, macros, levels, constrained, sdc and exceptions.
@@ -152,7 +152,7 @@ Own checks on the same databases:
      - SCAN SHIFT PASSED: 9 chains, on this run's ``final.odb`` with the
        partition's ``final.odb``
 
-Each miss stands in ``signoff/pending``.
+Each miss stood in ``signoff/pending`` until run R08 replaced the rows with its own figures.
 
 Floorplan figures
 -----------------
@@ -185,8 +185,8 @@ Open
 ----
 
 * Synthesis of the top now keeps bus ports, as the partition's does, for
-  gatesim, power and ir. A build with that change and an ECO without weak
-  repeaters, followed by setup repair, was started after this run.
+  gatesim, power and ir, and the ECO stage bars weak repeaters. Run R08 is
+  that build.
 * Clock insertion and skew: the top's own tree is long (registers at 4.35 to
   5.88 ns at ss) because it is balanced to the partitions' registers, which
   sit 2.2 to 2.7 ns behind their clk pin. Meeting 5.5 ns needs a faster

@@ -293,16 +293,23 @@ puts $channel "`define SCAN_LONGEST [tcl::mathfunc::max {*}$lengths]"
 puts $channel "`define SCAN_LENGTHS '{[join $lengths {, }]}"
 puts $channel "`define SCAN_PORTS \\"
 set connections {}
+set buses {}
+set scan_in_bus [regsub {\[\d+\]$} [lindex $scan_ins 0] {}]
+set scan_out_bus [regsub {\[\d+\]$} [lindex $scan_outs 0] {}]
 foreach bterm [$block getBTerms] {
-  set name [string map {\\ {}} [$bterm getName]]
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  set index [lsearch -exact $scan_ins $name]
-  if {$index >= 0} {
-    set signal "scan_in\[$index\]"
-  } elseif {[set index [lsearch -exact $scan_outs $name]] >= 0} {
-    set signal "scan_out\[$index\]"
+  # The netlist keeps bus ports, so the bench connects each bus once.
+  set name [regsub {\[\d+\]$} [string map {\\ {}} [$bterm getName]] {}]
+  if {$name in $buses} {
+    continue
+  }
+  lappend buses $name
+  if {$name eq $scan_in_bus} {
+    set signal scan_in
+  } elseif {$name eq $scan_out_bus} {
+    set signal scan_out
   } elseif {$name in {ref_clk apb_pclk}} {
     set signal clk
   } elseif {$name eq $scan(enable)} {
@@ -310,11 +317,11 @@ foreach bterm [$block getBTerms] {
   } elseif {$name in {test_mode rst_n apb_presetn}} {
     set signal $name
   } elseif {[$bterm getIoType] eq "INPUT"} {
-    set signal "1'b0"
+    set signal "'0"
   } else {
     set signal ""
   }
-  lappend connections "  .\\$name ($signal)"
+  lappend connections "  .$name ($signal)"
 }
 puts $channel "[join $connections ", \\\n"]"
 close $channel

@@ -12,9 +12,9 @@ stream. A PLL inside the block makes the core clock from a 25 MHz reference.
 ![Routed top level](runs/images/ouzel_hmr_final.png)
 
 Both levels are routed to GDS. The partition signs off (SIGNOFF PASS in run
-R06). The top's full sign-off run is R07, and every check that it misses
-stands in `signoff/pending` with its figure. The picture shows the routed
-top, with the four partitions along the north edge, the line-buffer SRAMs
+R06). The top's latest full sign-off run is R08, and every check that it
+misses stands in `signoff/pending` with its figure. The picture shows the routed
+top of run R07, with the four partitions along the north edge, the line-buffer SRAMs
 under them and the four bank SRAMs along the south edge.
 
 The RTL is frozen at commit f113b08. Later RTL changes need a reason from a
@@ -27,11 +27,12 @@ report, a review or a failing test.
 | partition sign-off | SIGNOFF PASS | PASS, 27 checks, both modes, every corner | R06, 0bfee31 |
 | partition worst setup / hold slack, sign-off | not negative | +0.620 / +0.075 ns | R06, 0bfee31 |
 | partition power at the workload | reported | 38.08 mW | R06, 0bfee31 |
-| top sign-off | SIGNOFF PASS | FAIL: 19 checks pass (lvs, equiv, bench, mutants among them) and 11 fail; structure and crossings pass with the configuration as committed, the other nine stand in `signoff/pending` | R07, 75e6f95 |
-| top worst setup / hold slack, sign-off | not negative | -1.792 / +0.017 ns | R07, 75e6f95 |
-| flat timing, both levels, func and shift at ss and ff | no negative slack | func ss setup -2.166 ns, hold met everywhere | R07, 75e6f95 |
-| insertion delay from `u_pll/clk_out` at ss | at most 5.5 ns | 4.351 to 5.851 ns | R07, 75e6f95 |
-| skew over both levels | at most 0.8 ns | 1.500 ns | R07, 75e6f95 |
+| top sign-off | SIGNOFF PASS | FAIL: 21 checks pass (lvs, gatesim, equiv, bench, mutants among them); gatesim, power and ir pass but failed on their stale R07 pending rows, now removed; routing, antenna, drc, slack, clocks and electrical stand in `signoff/pending` | R08, d011e8f |
+| top worst setup / hold slack, sign-off | not negative | -0.223 / -0.008 ns | R08, d011e8f |
+| top power at the workload | reported | 256.2 mW | R08, d011e8f |
+| flat timing, both levels, func and shift at ss and ff | no negative slack | func ss setup -0.641 ns, hold met everywhere | R08, d011e8f |
+| insertion delay from `u_pll/clk_out` at ss | at most 5.5 ns | 4.338 to 5.899 ns | R08, d011e8f |
+| skew over both levels | at most 0.8 ns | 1.561 ns | R08, d011e8f |
 | top global route | no overflow | 17, mended by detailed routing | R07, 75e6f95 |
 | scan chains | 2 in each partition, 8 core and 1 APB at the top | 9 chains of 3,142 to 3,144 and 69 flops, all flushed on the final netlists | R07, 75e6f95 |
 | workload cycles per 512-point profile | at most 1,100 | 1,088 | R02, 5b58df1 |
@@ -62,12 +63,11 @@ a routed GDS with its scan chains through the partitions.
 
 Open:
 
-* The top's sign-off misses (run R07, all in `signoff/pending`): setup at ss
-  after the ECO stage, whose weak repeaters also leave slew and capacitance
-  misses; clock insertion delay, skew, port-register skew and clock pin
-  slew; 4 antenna nets; 3 routing markers at the PLL halo; one m4.1 marker
-  at `u_head3`; and gatesim, power and IR drop, which need bus ports in the
-  top's netlist (now in its synthesis, not yet through a full build).
+* The top's sign-off misses (run R08, all in `signoff/pending`): setup at ss
+  on two row output paths and hold at tt on one, slew and capacitance on
+  long top nets and their antenna diodes, clock insertion delay, skew,
+  port-register skew and clock pin slew, 8 antenna nets, 3 routing markers
+  at the PLL halo and one m4.1 marker at `u_head3`.
 * The head stream ports reach the partitions without a top port buffer.
 * The partition is 2.5 times its planned size, so the outline is wider than
   the plan's 2.70 mm (run R03).
