@@ -1,4 +1,4 @@
-// Scan shift bench for a placed partition netlist
+// Scan shift bench for a partition's netlist or the top's with its partitions'
 `timescale 1ns/1ps
 `include "scan_ports.svh"
 
@@ -6,13 +6,14 @@ module scan_shift_tb;
 
   localparam int    CHAINS = `SCAN_CHAINS;
   localparam real   PERIOD = 50.0;
-  localparam int    EXTRA = 512;
+  localparam int    EXTRA = `SCAN_EXTRA;
   localparam int    CYCLES = `SCAN_LONGEST + EXTRA;
 
   int length [CHAINS] = `SCAN_LENGTHS;
 
   logic              clk;
   logic              rst_n;
+  logic              apb_presetn;
   logic              test_mode;
   logic              scan_en;
   logic [CHAINS-1:0] scan_in;
@@ -71,8 +72,10 @@ module scan_shift_tb;
       end
     end
 
-    // shift mode, functional reset held inactive
+    // shift mode, functional resets held inactive; the top's ref_clk and
+    // apb_pclk both take the bench's clock
     rst_n = 1'b1;
+    apb_presetn = 1'b1;
     test_mode = 1'b1;
     scan_en = 1'b1;
     scan_in = '0;
@@ -121,5 +124,26 @@ module scan_shift_tb;
       $display("SCAN SHIFT FAILED: %0d of %0d chains", errors, CHAINS);
     $finish;
   end
+
+endmodule
+
+// SRAM stand-in: shifting reads nothing from the macros, and the kit's model
+// prints every access.
+module sky130_sram_2kbyte_1rw1r_32x512_8 (
+  input         clk0,
+  input         csb0,
+  input         web0,
+  input  [3:0]  wmask0,
+  input  [8:0]  addr0,
+  input  [31:0] din0,
+  output [31:0] dout0,
+  input         clk1,
+  input         csb1,
+  input  [8:0]  addr1,
+  output [31:0] dout1
+);
+
+  assign dout0 = '0;
+  assign dout1 = '0;
 
 endmodule
