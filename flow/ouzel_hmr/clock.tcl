@@ -293,3 +293,213 @@ proc clock::report_balance {file} {
     puts "clock balance: $line"
   }
 }
+
+# Boxes, in dbu, that no clock buffer may stand on: macros with a margin and
+# hard placement blockages (the PLL's halo, the channels between partitions).
+proc clock::keepout_boxes {margin} {
+  set block [ord::get_db_block]
+  set grow [dbu $margin]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+        [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+        [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+    }
+  }
+  return $boxes
+}
+
+proc clock::blocked {boxes x y} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return $box
+    }
+  }
+  return ""
+}
+
+# Nearest point outside every keep-out box, by stepping out of the box that
+# holds the point through its nearest side.
+proc clock::clear_point {boxes x y} {
+  for {set step 0} {$step < 6} {incr step} {
+    set box [blocked $boxes $x $y]
+    if {$box eq ""} {
+      return [list $x $y]
+    }
+    lassign $box x0 y0 x1 y1
+    set moves [list [list [expr {$x - $x0}] [expr {$x0 - 1}] $y] [list [expr {$x1 - $x}] [expr {$x1 + 1}] $y] \
+      [list [expr {$y - $y0}] $x [expr {$y0 - 1}]] [list [expr {$y1 - $y}] $x [expr {$y1 + 1}]]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+  }
+  flow::fail "clock: no clear point near [um $x] [um $y]"
+}
+
+proc clock::place_buffer {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+proc clock::add_buffer {master_name name input x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $net
+  place_buffer $inst $x $y
+  return $net
+}
+
+# Tree buffers whose loads lie well away from them move to the loads'
+# centre where that is clear of the macros. The builder left branch buffers
+# at a macro's edge with their loads beyond it, so a read column's leaves
+# hung on 1 mm of wire round u_bank2. Deepest buffers move first, since a
+# buffer's centre depends on where its loads stand.
+proc clock::centre_buffers {pattern reach margin} {
+  set block [ord::get_db_block]
+  set boxes [keepout_boxes $margin]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [$inst findITerm X] ne "NULL"} {
+      lappend buffers [list $inst [depth $inst]]
+    }
+  }
+  set moved 0
+  foreach entry [lsort -integer -decreasing -index 1 $buffers] {
+    set inst [lindex $entry 0]
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [flow::centre [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    if {$count == 0} {
+      continue
+    }
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    lassign [flow::centre $inst] x y
+    if {[um [expr {abs($centre_x - $x) + abs($centre_y - $y)}]] <= $reach} {
+      continue
+    }
+    if {[blocked $boxes $centre_x $centre_y] ne ""} {
+      continue
+    }
+    place_buffer $inst $centre_x $centre_y
+    incr moved
+  }
+  puts "clock: $moved tree buffers moved onto their loads' centre"
+}
+
+# Buffers between the clock source and an instance
+proc clock::depth {inst} {
+  set depth 0
+  while {$depth < 64} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return $depth
+    }
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock]} {
+      return $depth
+    }
+    set inst $driver
+    incr depth
+  }
+  return $depth
+}
+
+# Registers that the builder hung straight on a branch net far from its
+# driver (lb_rdata[115]_reg with 0.74 ns of slew at ss), and any whose clock
+# slew at ss is over the given one, move to the nearest leaf buffer of the
+# same tree. The clock pin slew limit is 150 ps at tt.
+proc clock::adopt_far_sinks {pattern reach slew buffer} {
+  set block [ord::get_db_block]
+  set added 0
+  estimate_parasitics -placement
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [$inst findITerm X] ne "NULL"} {
+      set net [[$inst findITerm X] getNet]
+      if {$net ne "NULL"} {
+        lappend leaves [list $net {*}[flow::centre $inst]]
+      }
+    }
+  }
+  set limit [dbu $reach]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match *_core_clock [$driver getName]] || [string match $pattern [$driver getName]]} {
+      continue
+    }
+    lassign [flow::centre $driver] dx dy
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![scan::is_register [$iterm getInst]]} {
+        continue
+      }
+      lassign [flow::centre [$iterm getInst]] x y
+      set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+      if {abs($x - $dx) + abs($y - $dy) <= $limit && [get_property $pin slew_max_rise] <= $slew} {
+        continue
+      }
+      set best ""
+      set best_distance $limit
+      foreach leaf $leaves {
+        lassign $leaf leaf_net lx ly
+        set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+        if {$distance < $best_distance && $leaf_net ne $net} {
+          set best $leaf_net
+          set best_distance $distance
+        }
+      }
+      # With no leaf in reach, the register gets a leaf buffer of its own
+      # beside it, which later far registers may share.
+      if {$best eq ""} {
+        set index [llength $leaves]
+        set best [add_buffer $buffer far_sink_leaf_$index $net $x $y]
+        lappend leaves [list $best $x $y]
+        incr added
+      }
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+    }
+  }
+  puts "clock: $moved registers moved onto a nearer leaf, $added leaf buffers added for them"
+}

@@ -44,7 +44,12 @@ foreach inst [insts_of_master $design(partition)] {
 # register tree
 # The builder skips a net whose driver is the PLL's output (CTS-0122), so a
 # root buffer beside the PLL takes every load.
+# The root buffers stand clear of the PLL's halo: legalized against it, their
+# pins were too close to the halo's routing obstruction for met1 spacing.
 lassign [clock::pin_centre [$block findITerm $scan(source,core)]] root_x root_y
+lassign [clock::clear_point [clock::keepout_boxes $cts(root_clearance)] [dbu $root_x] [dbu $root_y]] root_x root_y
+set root_x [um $root_x]
+set root_y [um $root_y]
 set register_net [odb::dbNet_create $block core_clock]
 $register_net setSigType CLOCK
 set register_root [odb::dbInst_create $block [[ord::get_db] findMaster $cts(root_buffer)] core_clock_root]
@@ -88,6 +93,9 @@ clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
   -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
   -sink_clustering_max_diameter $cts(cluster_diameter) -repair_clock_nets \
   -dont_use_dummy_load -apply_ndr none -no_insertion_delay
+clock::centre_buffers clkbuf_* $cts(centre_reach) $cts(keepout_margin)
+clock::adopt_far_sinks clkbuf_leaf_* $cts(sink_reach) $cts(sink_slew) $cts(sram_buffer)
+global_connect
 detailed_placement
 flow::constraints_after_tree $::env(SDC)
 estimate_parasitics -placement

@@ -40,11 +40,14 @@ foreach inst [$block getInsts] {
 # Repair at global route was left out (it ran for over 8 minutes), and the
 # routed nets broke the slew limit on 357 pins at ss, so the drivers are
 # repaired here against the extracted load.
-# Weak repeaters are kept out: a clkbuf_1 put in by this repair at the west
-# edge of u_bank2 drove 1 mm of wire over the banks, with 5.1 ns of slew.
-set_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1}
+# Weak repeaters are kept out: this repair times the nets that it makes
+# without parasitics, so a clkbuf_1 at the west edge of u_bank2 drove 1 mm of
+# wire over the banks with 5.1 ns of slew, and clkbuf_2 repeaters left 2.9 ns.
+set_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__buf_2}
 repair_design -slew_margin $route(eco_margin) -cap_margin $route(eco_margin)
-repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
+# The repair times its own new nets without parasitics, and R08 ended
+# 0.22 ns short on paths that it saw as met, so it works to a margin.
+repair_timing -setup -setup_margin $route(eco_setup_margin) -repair_tns 100
 
 # Only new and resized cells move, and the routed cells are held.
 set held {}

@@ -130,9 +130,15 @@ foreach net_name [list $power $ground] {
       }
       odb::dbSBox_destroy $box
       incr trimmed
+      # A strap that overlaps an edge by nearly its width leaves a sliver
+      # under met4's width rule (0.23 um at u_head3's east edge), so a piece
+      # narrower than half a strap is left out.
       if {!$via} {
         foreach piece $pieces {
-          add_strap $swire met4 $piece
+          lassign $piece x0 y0 x1 y1
+          if {min($x1 - $x0, $y1 - $y0) >= $pdn(met4_width) / 2.0} {
+            add_strap $swire met4 $piece
+          }
         }
       }
     }

@@ -72,20 +72,17 @@ foreach reader $column_readers {
 scan::stitch
 
 # electrical repair
-# Head stream inputs run from their pins straight into the partitions'
-# registers, so the head ports get no port buffer. Repair may still buffer
-# the outputs that top gates drive.
+# Every port gets a buffer, the head streams too: theirs stand in the rows
+# between the die's north edge and the partitions.
 estimate_parasitics -placement
-set head_nets [get_nets head*]
-set_dont_touch $head_nets
 buffer_ports -inputs -outputs -buffer_cell $place(port_buffer)
-unset_dont_touch $head_nets
 
 # Repair leaves nets that case analysis holds constant, so the test controls,
 # which fan out to every clock gate and partition, are freed for it.
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
-repair_design
+repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin) \
+  -max_wire_length $place(max_wire)
 set_case_analysis 0 $test_ports
 repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI

@@ -99,6 +99,13 @@ set place(pad_sites) 1
 # buffer_ports otherwise picks a delay cell
 set place(port_buffer) sky130_fd_sc_hd__buf_2
 set place(setup_margin) 0.0
+# Routed nets came out longer than placement's estimate, and 434 pins broke
+# the slew limit once extracted, so electrical repair keeps margins.
+set place(slew_margin) 30
+set place(cap_margin) 20
+# Nets of 0.8 to 1 mm on met3 and met5 broke the antenna side-area ratio
+# even with diodes, so repair splits wires longer than this (um).
+set place(max_wire) 600
 set place(repair_tns) 100
 
 # clock tree
@@ -115,6 +122,16 @@ set cts(tree_suffix) _core_clock
 set cts(gate_reach) 1200
 set cts(sram_reach) 1500
 set cts(sram_buffer) sky130_fd_sc_hd__clkbuf_8
+# clock buffers keep this far from macros and hard blockages, the root
+# buffers farther from the PLL's halo
+set cts(keepout_margin) 5.0
+set cts(root_clearance) 8.0
+# a tree buffer further than this from its loads' centre moves there
+set cts(centre_reach) 100.0
+# a register further than this from its clock driver, or with more clock
+# slew at ss (ns), moves to a nearer leaf
+set cts(sink_reach) 120.0
+set cts(sink_slew) 0.20
 # ns per um of clock wire from a leaf buffer, for choosing an SRAM's leaf
 set cts(wire_delay) 0.0008
 set cts(balance_tolerance) 0.20
@@ -126,10 +143,12 @@ set route(adjustment) {met1 0.45 met2 0.35 met3 0.2 met4 0.15 met5 0.1}
 set route(clock_min_layer) met3
 # Diodes added after repair broke the slew limit at a top with 30% margin.
 set route(slew_margin) 50
-set route(hold_margin) 0.05
+# A margin of 0.05 ns left one hold miss of 8 ps at tt.
+set route(hold_margin) 0.08
 set route(antenna_margin) 30
 set route(antenna_rounds) 4
 set route(eco_margin) 10
+set route(eco_setup_margin) 0.3
 set route(eco_threads) 8
 set route(end_iteration) 64
 # Global route may leave this much overflow to the detailed router: gcells
