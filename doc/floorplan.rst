@@ -343,8 +343,11 @@ Macros are fixed before placement. The channels between partitions have a
 hard placement blockage and no rows, so no cell, tap or buffer can land
 there. Cells are placed timing- and routability-driven at a target density
 of 0.45, then repaired for slew, capacitance, fanout and setup, and
-legalized. The head stream nets are kept from port buffering, because the
-partitions' north edges leave no row for a buffer.
+legalized. Electrical repair keeps 30% of slew and 20% of capacitance in
+hand and splits wires over 600 um, because routed nets come out longer than
+placement's estimate and long single wires break the antenna rules. Every
+port has a buffer. Those of the head streams stand in the rows above the
+partitions.
 
 Each read column opens into the channel through a mouth 60 um deep, which
 carries a soft placement blockage. Without it the placer put 128 flops of
@@ -352,3 +355,29 @@ carries a soft placement blockage. Without it the placer put 128 flops of
 column and 104 of ``u_retire`` into its mouth, and global routing overflowed
 there, where the read data of both banks turn from the column into the
 channel.
+
+Clock tree
+----------
+
+The core clock leaves ``u_pll/clk_out`` through two ``clkbuf_16`` root
+buffers, which stand 8 um clear of the PLL's halo. One drives the top's
+registers, the other the four partitions' ``clk`` pins, each through a tree
+of its own. The register tree is an H-tree over clusters of up to 30
+registers within 60 um.
+
+The tree builder places its branch buffers around the macros, and some ended
+at a macro's edge with their loads on the far side. The read column between
+``u_bank2`` and ``u_bank3`` then hung on 1 mm of wire around the bank, with
+1.1 ns of clock slew at tt against the specification's 150 ps. So two steps
+follow the builder. A buffer more than 100 um from the centre of its loads
+moves there, if that spot is clear of the macros. A register more than 120 um
+from its driver, or with more than 0.20 ns of clock slew at ss, moves to the
+nearest leaf buffer, or gets a leaf buffer of its own where none is in reach.
+
+The clock gates are then moved up the tree to the buffer whose arrival lets
+their registers meet the mean of the ungated ones. Each SRAM clock pin gets a
+``clkbuf_8`` beside it, fed from the ungated leaf that brings it closest to
+that mean. Last, the register tree is delayed by ``clkbuf_16`` cells after
+its root until the top's mean arrival meets the middle of the partitions'
+registers, which sit the internal latency of the partition's view behind
+their ``clk`` pins.
