@@ -244,15 +244,23 @@ and are reported with the netlists.
 Not done yet
 ------------
 
-* Both levels are placed at 75 MHz (runs R03 and R04), with ideal clocks. No
-  clock tree, routing or GDS exists yet at either level, so no LEF, Liberty,
-  netlist or SPEF of a finished layout can be handed over.
-* The bench, coverage and mutants pass on RTL (run R02). Gate-level
-  simulation, equivalence, timing with parasitics, IR drop, DRC, LVS and the
-  full sign-off run have not been made.
+Both levels are routed to GDS and every hand-off view above is built by
+make. The partition signs off (run R06). The top does not yet: its latest
+sign-off run (R10) leaves these items open, each listed in
+``signoff/pending`` with its figure.
+
+* Slew on about 150 long top nets (217 pins at ss over 0.75 ns, 2 at tt).
+* Clock pin slew over 150 ps at tt on 4 of 2,996 top register pins.
+* Insertion delay up to 5.86 ns at ss against 5.5 ns, and skew of 1.41 ns
+  across both levels against 0.8 ns. A block that shares the core clock
+  over a synchronous interface must allow for this until it is closed.
+* Flat timing across both levels misses setup by 0.22 ns on the row output
+  registers, because it counts their port budget from the mean clock over
+  both levels rather than the top's.
+
+Further caveats:
+
 * The partition is 2.5 times its planned size, and the outline is
   3,365.2 x 2,692.2 um instead of the plan's 2.70 x 2.16 mm (run R04).
-* Power figures are estimates until the workload's power run.
-* SRAM timing rests on the typical view with derates (estimates).
-* The PLL views are written from its stated figures, not from the PLL's own
-  layout or characterisation.
+* SRAM timing rests on the typical view with derates (estimates), and the
+  power figures of the SRAMs and the PLL are what their views state.

@@ -98,10 +98,30 @@ clock tree uses ideal clocks.
      - lvs clean; 1 drc marker, 3 routing markers, 8 antenna nets
      - 211,135 um2 of the top's own cells
      - d011e8f
+   * - R09
+     - ouzel_hmr
+     - GDS, sign-off (SIGNOFF FAIL)
+     - +0.038 at sign-off
+     - 0 (flow, final)
+     - -0.021 at tt at sign-off
+     - 46 at global route
+     - lvs and drc clean; 0 routing markers, 4 antenna nets
+     - 213,984 um2 of the top's own cells
+     - 3fccca6
+   * - R10
+     - ouzel_hmr
+     - GDS, sign-off (SIGNOFF FAIL, misses in ``signoff/pending``)
+     - +0.128 at sign-off
+     - 0 (flow, final)
+     - +0.273 / +0.077 (flow); +0.075 at sign-off
+     - 46 at global route (R09's)
+     - lvs and drc clean; 0 routing markers, 0 antenna nets
+     - 215,779 um2 of the top's own cells
+     - 7401d80
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit f113b08, the last commit that changes
-``rtl/``. Runs R06, R07 and R08 were made on it. Later RTL changes need a reason
+``rtl/``. Runs R06 to R10 were made on it. Later RTL changes need a reason
 from a report, a review or a failing test.

@@ -12,9 +12,9 @@ stream. A PLL inside the block makes the core clock from a 25 MHz reference.
 ![Routed top level](runs/images/ouzel_hmr_final.png)
 
 Both levels are routed to GDS. The partition signs off (SIGNOFF PASS in run
-R06). The top's latest full sign-off run is R08, and every check that it
+R06). The top's latest full sign-off run is R10, and every check that it
 misses stands in `signoff/pending` with its figure. The picture shows the routed
-top of run R07, with the four partitions along the north edge, the line-buffer SRAMs
+top of run R10, with the four partitions along the north edge, the line-buffer SRAMs
 under them and the four bank SRAMs along the south edge.
 
 The RTL is frozen at commit f113b08. Later RTL changes need a reason from a
@@ -27,19 +27,19 @@ report, a review or a failing test.
 | partition sign-off | SIGNOFF PASS | PASS, 27 checks, both modes, every corner | R06, 0bfee31 |
 | partition worst setup / hold slack, sign-off | not negative | +0.620 / +0.075 ns | R06, 0bfee31 |
 | partition power at the workload | reported | 38.08 mW | R06, 0bfee31 |
-| top sign-off | SIGNOFF PASS | FAIL: 21 checks pass (lvs, gatesim, equiv, bench, mutants among them); gatesim, power and ir pass but failed on their stale R07 pending rows, now removed; routing, antenna, drc, slack, clocks and electrical stand in `signoff/pending` | R08, d011e8f |
-| top worst setup / hold slack, sign-off | not negative | -0.223 / -0.008 ns | R08, d011e8f |
-| top power at the workload | reported | 256.2 mW | R08, d011e8f |
-| flat timing, both levels, func and shift at ss and ff | no negative slack | func ss setup -0.641 ns, hold met everywhere | R08, d011e8f |
-| insertion delay from `u_pll/clk_out` at ss | at most 5.5 ns | 4.338 to 5.899 ns | R08, d011e8f |
-| skew over both levels | at most 0.8 ns | 1.561 ns | R08, d011e8f |
-| top global route | no overflow | 17, mended by detailed routing | R07, 75e6f95 |
-| scan chains | 2 in each partition, 8 core and 1 APB at the top | 9 chains of 3,142 to 3,144 and 69 flops, all flushed on the final netlists | R07, 75e6f95 |
+| top sign-off | SIGNOFF PASS | FAIL: 26 checks pass (drc, lvs, routing, gatesim, equiv, power, ir among them); antenna and slack pass but failed on their stale R08 pending rows, now removed; clocks and electrical stand in `signoff/pending` | R10, 7401d80 |
+| top worst setup / hold slack, sign-off | not negative | +0.128 / +0.075 ns | R10, 7401d80 |
+| top power at the workload | reported | 256.7 mW | R10, 7401d80 |
+| flat timing, both levels, func and shift at ss and ff | no negative slack | func ss setup -0.221 ns on 27 row output registers, hold met everywhere | R10, 7401d80 |
+| insertion delay from `u_pll/clk_out` at ss | at most 5.5 ns | 4.453 to 5.862 ns | R10, 7401d80 |
+| skew over both levels | at most 0.8 ns | 1.409 ns | R10, 7401d80 |
+| top global route | no overflow | 46, mended by detailed routing | R09, 3fccca6 |
+| scan chains | 2 in each partition, 8 core and 1 APB at the top | 9 chains of 3,142 to 3,144 and 69 flops, all flushed on the final netlists | R10, 7401d80 |
 | workload cycles per 512-point profile | at most 1,100 | 1,088 | R02, 5b58df1 |
 | two rows of advance per profile | rate reported | 2,041 cycles a profile | R02, 5b58df1 |
 | bench runs | all pass | 12 of 12 (16 of 16 items) | R02, 76c7747 |
 | line and branch coverage, all runs | at least 90% | 99.2% and 98.6% (top), 99.7% and 99.0% (partition) | R07, R06 |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | R07, 75e6f95 |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | R10, 7401d80 |
 | mutants caught, partition | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | R06, 0bfee31 |
 | partition cells | 17,000 planned | 42,734 (2.5 times the plan) | R03, fafae27 |
 | partition utilization after routing, without taps and fill | | 0.599 of a 788.8 um square (each of four) | R06, R07 |
@@ -47,7 +47,7 @@ report, a review or a failing test.
 | outline | 1.25:1, about 2.70 x 2.16 mm in the plan | 3365.2 x 2692.2 um, set by the partitions' width | R04, R07 |
 | channels between partitions | at most 30 um | 30.00 um | R07, 75e6f95 |
 | channel between the SRAM rows | about 115 um by track count | 117.30 um | R07, 75e6f95 |
-| top die area, utilization of the core less macros | | 9.060 mm2, 0.052 | R07, 75e6f95 |
+| top die area, utilization of the core less macros | | 9.060 mm2, 0.054 | R10, 7401d80 |
 
 Timing figures of the top count its own paths with the partition's timing
 view. Flat timing across both levels, with every instance's extracted
@@ -63,17 +63,21 @@ a routed GDS with its scan chains through the partitions.
 
 Open:
 
-* The top's sign-off misses (run R08, all in `signoff/pending`): setup at ss
-  on two row output paths and hold at tt on one, slew and capacitance on
-  long top nets and their antenna diodes, clock insertion delay, skew,
-  port-register skew and clock pin slew, 8 antenna nets, 3 routing markers
-  at the PLL halo and one m4.1 marker at `u_head3`.
-* The head stream ports reach the partitions without a top port buffer.
+* The top's sign-off misses (run R10, both in `signoff/pending`): slew on
+  about 150 long top nets (217 pins at ss) and clock pin slew at tt on 4
+  register pins.
+* Clock insertion delay (5.86 ns against 5.5) and skew over both levels
+  (1.41 ns against 0.8), which need a faster tree inside the partition
+  (run R10). Flat timing misses setup on the row output registers by
+  0.22 ns, because it counts their port budget from the mean clock over both
+  levels.
 * The partition is 2.5 times its planned size, so the outline is wider than
   the plan's 2.70 mm (run R03).
 * Two top and five partition mutants survive, each explained in run R02.
-* `make signoff` has run step by step on the build folder, not yet from a
-  clean checkout in one go.
+* `make signoff` ran from a clean checkout of 17122aa in one go (every step
+  ran, 2 h 53 min on 4 cores, `runs/signoff/make_signoff_clean_17122aa.txt`);
+  the top flow has changed since (R09, R10), and that version has run stage
+  by stage on the build folder.
 
 ## Building and testing
 
