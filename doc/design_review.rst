@@ -86,7 +86,7 @@ or run marked planned has not been run yet.
      - a macro grid lays met5 straps over each turned SRAM's ring lines
      - the top's supply check at placement (pass, run R04) and sign-off's
        grid check of the routed top (pass, run R07) and its IR drop check
-       with the eight SRAMs in place (pass, run R08)
+       with the eight SRAMs in place (pass, runs R08 and R10)
    * - DR-8
      - bank pins face the PLL halo and the neighbouring bank
      - A bank beside the PLL has about 200 um of its west face inside the
@@ -125,8 +125,7 @@ or run marked planned has not been run yet.
      - SRAM arcs derated by 2.1 at ss and 0.62 at ff, SRAM path figures
        marked as estimates
      - SDC derates in the placement timing of both levels (run R03, R04)
-       and in sign-off timing at ss, tt and ff (run R06 passes; run R08
-       misses setup at ss on two row output paths, not on SRAM paths)
+       and in sign-off timing at ss, tt and ff (runs R06 and R10 pass)
    * - DR-12
      - the core clock never leaves the block
      - The profile-extraction and DMA blocks are specified as synchronous to
