@@ -118,10 +118,20 @@ clock tree uses ideal clocks.
      - lvs and drc clean; 0 routing markers, 0 antenna nets
      - 215,779 um2 of the top's own cells
      - 7401d80
+   * - R11
+     - both
+     - rebuild of R06 and R10 to GDS, sign-off (partition SIGNOFF PASS, top SIGNOFF OPEN)
+     - +0.620 / +0.128 at sign-off
+     - 0 (flow, final)
+     - +0.075 / +0.075 at sign-off
+     - as R06 and R10
+     - lvs and drc clean at both levels
+     - as R06 and R10
+     - a834686
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit f113b08, the last commit that changes
-``rtl/``. Runs R06 to R10 were made on it. Later RTL changes need a reason
+``rtl/``. Runs R06 to R11 were made on it. Later RTL changes need a reason
 from a report, a review or a failing test.

@@ -11,9 +11,11 @@ stream. A PLL inside the block makes the core clock from a 25 MHz reference.
 
 ![Routed top level](runs/images/ouzel_hmr_final.png)
 
-Both levels are routed to GDS. The partition signs off (SIGNOFF PASS in run
-R06). The top's latest full sign-off run is R10, and every check that it
-misses stands in `signoff/pending` with its figure. The picture shows the routed
+Both levels are routed to GDS. The partition signs off (SIGNOFF PASS in runs
+R06 and R11). The top's latest full sign-off run is R11, a rebuild of R10 from
+the committed files with equal figures: SIGNOFF OPEN, 29 checks pass, and the
+two that it misses (clocks, electrical) stand in `signoff/pending` with their
+figures. The picture shows the routed
 top of run R10, with the four partitions along the north edge, the line-buffer SRAMs
 under them and the four bank SRAMs along the south edge.
 
@@ -24,10 +26,10 @@ report, a review or a failing test.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | PASS, 27 checks, both modes, every corner | R06, 0bfee31 |
+| partition sign-off | SIGNOFF PASS | PASS, 28 checks, both modes, every corner | R11, a834686 (R06, 0bfee31: 27 checks) |
 | partition worst setup / hold slack, sign-off | not negative | +0.620 / +0.075 ns | R06, 0bfee31 |
 | partition power at the workload | reported | 38.08 mW | R06, 0bfee31 |
-| top sign-off | SIGNOFF PASS | FAIL: 26 checks pass (drc, lvs, routing, gatesim, equiv, power, ir among them); antenna and slack pass but failed on their stale R08 pending rows, now removed; clocks and electrical stand in `signoff/pending` | R10, 7401d80 |
+| top sign-off | SIGNOFF PASS | OPEN: 29 checks pass (drc, lvs, routing, antenna, slack, gatesim, equiv, power, ir, levels, record among them); clocks and electrical stand in `signoff/pending` | R11, a834686 (same flow as R10) |
 | top worst setup / hold slack, sign-off | not negative | +0.128 / +0.075 ns | R10, 7401d80 |
 | top power at the workload | reported | 256.7 mW | R10, 7401d80 |
 | flat timing, both levels, func and shift at ss and ff | no negative slack | func ss setup -0.221 ns on 27 row output registers, hold met everywhere | R10, 7401d80 |
@@ -63,9 +65,11 @@ a routed GDS with its scan chains through the partitions.
 
 Open:
 
-* The top's sign-off misses (run R10, both in `signoff/pending`): slew on
+* The top's sign-off misses (runs R10 and R11, both in `signoff/pending`): slew on
   about 150 long top nets (217 pins at ss) and clock pin slew at tt on 4
-  register pins.
+  register pins. An ECO trial in run R11 moved eight such registers onto
+  nearer leaves but stopped in its second pass (EST-0104) and has no
+  sign-off run, so the flow keeps R10's ECO (`runs/r11_rebuild.rst`).
 * Clock insertion delay (5.86 ns against 5.5) and skew over both levels
   (1.41 ns against 0.8), which need a faster tree inside the partition
   (run R10). Flat timing misses setup on the row output registers by
