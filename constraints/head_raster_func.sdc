@@ -27,22 +27,51 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # profile stream
-# The head pins of the top have 6.0 ns from outside. We add 0.5 ns for the
-# top's port buffer and the short route down to the partition's north edge.
+# The head pins of the top have 6.0 ns from outside, and the top's port
+# buffers and the route down to the partition took up to 1.84 ns more at ss
+# (run R12's port budgets, in_data and in_ready), so each side keeps 8.3 ns.
+# The earliest in_data arrived 0.01 ns before the mean clock at ff, so the
+# inputs are held for 0.25 ns before it.
 set stream_in [get_ports {in_valid in_data* in_header}]
-set_input_delay {*}$core -max 6.5 $stream_in
-set_input_delay {*}$core -min 0.0 $stream_in
-set_output_delay {*}$core -max 6.5 [get_ports in_ready]
+set_input_delay {*}$core -max 8.3 $stream_in
+set_input_delay {*}$core -min -0.25 $stream_in
+set_output_delay {*}$core -max 8.3 [get_ports in_ready]
 set_output_delay {*}$core -min 0.0 [get_ports in_ready]
 
 # ports facing the top's registers and SRAMs
-# Every other port runs register to register between the levels, with a
-# register right at the pin on this side. We split the cycle in half, so the
-# top keeps half a period for its channel routes and the SRAM setup time.
+# These run register to register between the levels, with a register right
+# at the pin on this side. Each group starts from half the period for the
+# top, and a group whose top side needed more in run R12's port budgets gets
+# that figure and about 0.3 ns more, since the partition's own paths to and
+# from these pins had over 3.9 ns of slack.
+# The earliest line buffer read data came 0.07 ns after the mean clock at
+# ff, so the inputs are held for 0.1 ns before it.
 set half [expr {$period / 2.0}]
-set top_in [get_ports {rst_n lb_rdata* cell_ready band_base* band_valid cfg_enable cfg_discard cfg_step_limit* scan_in*}]
-set top_out [get_ports {lb_csb lb_web lb_addr* lb_wdata* cell_valid cell_col* cell_row* cell_height* low_row* low_row_valid idle evt_profile evt_strip_break evt_tri_dropped evt_cell_late scan_out*}]
+set top_in [get_ports {lb_rdata* cell_ready band_base* band_valid}]
 set_input_delay {*}$core -max $half $top_in
-set_input_delay {*}$core -min 0.0 $top_in
+set_input_delay {*}$core -min -0.1 $top_in
+
+# scan chain
+# scan_in comes from the previous partition's scan_out across the die, up
+# to 9.82 ns after the mean clock at ss and no earlier than 0.3 ns after it
+# at ff (R12).
+set_input_delay {*}$core -max 10.0 [get_ports scan_in*]
+set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
+
+# configuration and reset
+# rst_n reached the partition 6.37 ns after the mean clock (R12).
+set config_in [get_ports {rst_n cfg_enable cfg_discard cfg_step_limit*}]
+set_input_delay {*}$core -max 7.0 $config_in
+set_input_delay {*}$core -min 0.0 $config_in
+
+# outputs to the top
+# The cell and event outputs cross the die to the retire and register units,
+# up to 9.57 ns at ss (cell_row), so they keep 9.9 ns outside. Line buffer,
+# low row and scan outputs needed up to 0.11 ns of hold outside at ff
+# (low_row), so every output holds 0.3 ns after the mean clock.
+set top_out [get_ports {lb_csb lb_web lb_addr* lb_wdata* low_row* low_row_valid idle scan_out*}]
+set far_out [get_ports {cell_valid cell_col* cell_row* cell_height* evt_profile evt_strip_break evt_tri_dropped evt_cell_late}]
 set_output_delay {*}$core -max $half $top_out
-set_output_delay {*}$core -min 0.0 $top_out
+set_output_delay {*}$core -max 9.9 $far_out
+set_output_delay {*}$core -min -0.3 $top_out
+set_output_delay {*}$core -min -0.3 $far_out

@@ -29,14 +29,16 @@ name = "*"
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
-# the head pins' 6.0 ns plus 0.5 ns for the top's buffer and route
+# at least the head pins' 6.0 ns plus 0.5 ns for the top's buffer and route;
+# the constraints give what the top's side measured
 [[timing.port]]
 name = ["in_valid", "in_data*", "in_header", "in_ready"]
 modes = ["func"]
 input_ns = [0.0, 6.5]
 output_ns = [0.0, 6.5]
 
-# register to register between the levels, half a period on each side
+# register to register between the levels, at least half a period for the
+# top; the constraints give more where the top's side measured more
 [[timing.port]]
 name = ["rst_n", "lb_*", "cell_*", "band_*", "cfg_*", "low_row*", "idle", "evt_*", "scan_in*", "scan_out*"]
 modes = ["func"]
