@@ -132,7 +132,7 @@ Tree-stage figures at ss (``clock balance`` lines of the tree stage's log):
      - not reached
      - no: did not converge, stopped
    * - (g) (e) with branch levelling once from the root down
-       (``flow/ouzel_hmr/trial_level_branches.tcl``), on (e)'s placement
+       (``flow/ouzel_hmr/trial_level_branches.tcl`` of commit 8d04357), on (e)'s placement
      - 6.313
      - 1.492
      - no: worse

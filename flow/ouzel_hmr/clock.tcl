@@ -87,90 +87,6 @@ proc clock::inst_pin {inst pin} {
   return [get_pins [string map {\\ {}} [$inst getName]]/$pin]
 }
 
-# The builder hangs each clock gate on a leaf of the main tree and builds
-# the gate's own subtree below it, so gated registers came 1 to 2 ns after
-# the others. Each gate moves up to the main tree's buffer within reach whose
-# arrival, with an allowance for the wire, lets its registers meet the
-# ungated registers' mean.
-proc clock::hoist_gates {tree_suffix reach {tries 4}} {
-  set block [ord::get_db_block]
-  set gates {}
-  set gated [dict create]
-  foreach inst [$block getInsts] {
-    if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
-      set registers [gated_registers $inst]
-      lappend gates [list $inst $registers]
-      foreach register $registers {
-        dict set gated $register 1
-      }
-    }
-  }
-  set ungated {}
-  foreach inst [$block getInsts] {
-    if {[scan::is_register $inst] && ![dict exists $gated $inst] \
-        && [scan::clock_source [[$inst findITerm CLK] getNet]] eq $::scan(source,core)} {
-      lappend ungated [arrival [inst_pin $inst CLK]]
-    }
-  }
-  set target [lindex [statistics $ungated] 1]
-  set candidates {}
-  foreach inst [$block getInsts] {
-    if {[string match *$tree_suffix [$inst getName]] && [$inst findITerm X] ne "NULL"} {
-      lappend candidates [list $inst [arrival [inst_pin $inst X]] {*}[flow::centre $inst]]
-    }
-  }
-  if {[llength $candidates] == 0} {
-    flow::fail "clock: no buffer of the main tree ends in $tree_suffix"
-  }
-  foreach gate $gates {
-    lassign $gate inst registers
-    if {[llength $registers] == 0} {
-      continue
-    }
-    set clock_arrival [arrival [inst_pin $inst CLK]]
-    set branch [expr {[mean_arrival [lmap register $registers {inst_pin $register CLK}]] - $clock_arrival}]
-    set wanted [expr {$target - $branch}]
-    lassign [flow::centre $inst] gx gy
-    set ranked {}
-    foreach candidate $candidates {
-      lassign $candidate buffer time bx by
-      set distance [um [expr {abs($bx - $gx) + abs($by - $gy)}]]
-      if {$distance <= $reach} {
-        lappend ranked [list $buffer $time [expr {abs($time + $distance * $::cts(wire_delay) - $wanted)}]]
-      }
-    }
-    if {[llength $ranked] == 0} {
-      puts "clock: [$inst getName] keeps its place, no tree buffer within $reach um"
-      continue
-    }
-
-    # The wire allowance is rough over long distances, so the first few
-    # candidates are tried and the one whose registers land nearest the
-    # target is kept.
-    set clock_pin [$inst findITerm CLK]
-    set home [$clock_pin getNet]
-    set best $home
-    set best_error [expr {abs($clock_arrival + $branch - $target)}]
-    foreach candidate [lrange [lsort -real -index 2 $ranked] 0 [expr {$tries - 1}]] {
-      lassign $candidate buffer time
-      $clock_pin disconnect
-      $clock_pin connect [[$buffer findITerm X] getNet]
-      estimate_parasitics -placement
-      set landed [mean_arrival [lmap register $registers {inst_pin $register CLK}]]
-      if {abs($landed - $target) < $best_error} {
-        set best [[$buffer findITerm X] getNet]
-        set best_error [expr {abs($landed - $target)}]
-      }
-    }
-    $clock_pin disconnect
-    $clock_pin connect $best
-    estimate_parasitics -placement
-    puts [format "clock: %s (%d registers, %.3f ns below it) from %.3f ns onto %s, %.3f ns from the target" \
-      [$inst getName] [llength $registers] $branch $clock_arrival [$best getName] $best_error]
-  }
-  puts [format "clock: ungated registers' mean %.3f ns" $target]
-}
-
 # Registers that capture the read data of one SRAM port (outputs matching
 # pattern), through logic but not past a register.
 proc clock::sram_readers {inst pattern} {
@@ -526,9 +442,15 @@ proc clock::adopt_far_sinks {patterns reach slew buffer prefix} {
         }
       }
       # With no leaf in reach, the register gets a leaf buffer of its own
-      # beside it, which later far registers of that clock may share.
+      # beside it, which later far registers of that clock may share. The
+      # buffer is a sibling of the register's driver, on the driver's input,
+      # since below the driver it put the register a stage late.
       if {$best eq ""} {
-        set best [add_buffer $buffer ${prefix}_[incr added] $net $x $y]
+        set input $net
+        if {[$driver findITerm A] ne "NULL" && [[$driver findITerm A] getNet] ne "NULL"} {
+          set input [[$driver findITerm A] getNet]
+        }
+        set best [add_buffer $buffer ${prefix}_[incr added] $input $x $y]
         dict lappend leaves $root [list $best $x $y]
       }
       $iterm disconnect
@@ -538,4 +460,198 @@ proc clock::adopt_far_sinks {patterns reach slew buffer prefix} {
   }
   puts "clock: $moved registers moved onto a nearer leaf of their clock, $added leaf buffers added for them"
   return [expr {$moved + $added}]
+}
+
+# Regions of the top's registers, by k-means on their places from a grid of
+# starting centres, so that a run repeats exactly. Returns a list of
+# {x y instances} in dbu.
+proc clock::regions {insts columns rows rounds} {
+  set points {}
+  foreach inst $insts {
+    lappend points [list $inst {*}[flow::centre $inst]]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  set centres {}
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      lappend centres [list [expr {$x0 + ($x1 - $x0) * (2 * $column + 1) / (2 * $columns)}] \
+        [expr {$y0 + ($y1 - $y0) * (2 * $row + 1) / (2 * $rows)}]]
+    }
+  }
+  for {set round 0} {$round < $rounds} {incr round} {
+    set members [lrepeat [llength $centres] {}]
+    foreach point $points {
+      lassign $point inst x y
+      set best 0
+      set best_distance inf
+      set index 0
+      foreach centre $centres {
+        lassign $centre cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lset members $best [concat [lindex $members $best] [list $point]]
+    }
+    set moved {}
+    set kept {}
+    foreach group $members {
+      if {[llength $group] == 0} {
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach point $group {
+        incr sum_x [lindex $point 1]
+        incr sum_y [lindex $point 2]
+      }
+      lappend moved [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+      lappend kept $group
+    }
+    set centres $moved
+  }
+  set regions {}
+  foreach centre $centres group $kept {
+    lappend regions [list {*}$centre [lmap point $group {lindex $point 0}]]
+  }
+  return $regions
+}
+
+# A chain of clock buffers from a net to a point, the first stage at the
+# start and the others evenly spaced on the line to the point, stepped
+# clear of the macros. Returns the last stage's output net, named after the
+# chain. With the chains' first stages spread out, the tree builder's repair
+# put long-wire buffers on the PLL's net, past which the timer saw no clock.
+proc clock::trunk {master name input from_x from_y to_x to_y stages boxes} {
+  set net $input
+  for {set stage 0} {$stage <= $stages} {incr stage} {
+    set x [expr {round($from_x + ($to_x - $from_x) * double($stage) / $stages)}]
+    set y [expr {round($from_y + ($to_y - $from_y) * double($stage) / $stages)}]
+    lassign [clear_point $boxes $x $y] x y
+    set net [add_buffer $master ${name}_$stage $net $x $y]
+  }
+  $net rename $name
+  return $net
+}
+
+# Level groups of clock sinks: each entry is {pin location top}, where top
+# is a clock pin or the buffer below which the group's sinks lie. A group
+# whose sinks' mean arrival is more than the tolerance ahead of the latest
+# group's, or of the floor, gets buffers in front of the pin, placed at the
+# location (um). The target stays at the first round's latest mean, and the delay of
+# one buffer is measured again after each round: with a moving target and
+# a guessed delay, the groups overshot one another in turn.
+proc clock::level {entries master step tolerance rounds label {floor 0.0}} {
+  set target ""
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set means {}
+    set ranges {}
+    foreach entry $entries {
+      lassign [statistics [lmap pin [sinks [lindex $entry 2]] {arrival $pin}]] low mean high
+      lappend means $mean
+      lappend ranges [format "%.3f/%.3f/%.3f" $low $mean $high]
+    }
+    if {$target eq ""} {
+      set target [tcl::mathfunc::max $floor {*}$means]
+    } else {
+      set moved 0.0
+      set added 0
+      foreach mean $means before $previous count $counts {
+        if {$count > 0} {
+          set moved [expr {$moved + $mean - $before}]
+          incr added $count
+        }
+      }
+      if {$added > 0 && $moved > 0} {
+        set step [expr {$moved / $added}]
+      }
+    }
+    puts [format "clock %s round %d: target %.3f ns, step %.3f ns, min/mean/max %s" \
+      $label $round $target $step [join $ranges ", "]]
+    set previous $means
+    set counts {}
+    foreach entry $entries mean $means {
+      lassign $entry pin_name location
+      # The nearest count of steps, one short on a long gap in the first
+      # round, since the step is a guess until measured and a group that is
+      # late can't be made earlier.
+      set gap [expr {$target - $mean}]
+      set count [expr {$gap <= $tolerance ? 0 : int(round($gap / $step))}]
+      if {$round == 1 && $count >= 4} {
+        incr count -1
+      }
+      lappend counts $count
+      for {set number 0} {$number < $count} {incr number} {
+        set pin [get_pins $pin_name]
+        set name [string map {/ _} $pin_name]_delay_${round}_$number
+        insert_buffer -buffer_cell $master -net [get_nets -of_objects $pin] -load_pins $pin \
+          -location $location -buffer_name $name -net_name ${name}_net
+      }
+    }
+    if {[tcl::mathfunc::max {*}$counts] == 0} {
+      return
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts "clock $label: WARNING not level after $rounds rounds"
+}
+
+# Clock sinks below a buffer, through buffers, or the pin itself when it
+# is not a buffer's. Registers that moved to another leaf after the tree
+# was built count with that leaf's group.
+proc clock::sinks {top} {
+  set inst [[ord::get_db_block] findInst $top]
+  if {$inst eq "NULL"} {
+    return [list [get_pins $top]]
+  }
+  set pins {}
+  set front [list [[$inst findITerm X] getNet]]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[$load findITerm X] ne "NULL" && [[$load findITerm X] getNet] ne "NULL"} {
+          lappend next [[$load findITerm X] getNet]
+        } else {
+          lappend pins [inst_pin $load [[$iterm getMTerm] getName]]
+        }
+      }
+    }
+    set front $next
+  }
+  return $pins
+}
+
+# Leaf buffers on a net, one at the centre of each cluster of about size
+# registers, which it then drives. The name holds %d for the cluster.
+proc clock::leaves {master pattern net insts size boxes} {
+  set count [expr {max(1, int(ceil([llength $insts] / double($size))))}]
+  set columns [expr {int(ceil(sqrt($count)))}]
+  set rows [expr {int(ceil($count / double($columns)))}]
+  set index 0
+  foreach cluster [regions $insts $columns $rows 20] {
+    lassign $cluster x y members
+    lassign [clear_point $boxes $x $y] x y
+    set leaf [add_buffer $master [format $pattern $index] $net $x $y]
+    foreach member $members {
+      set iterm [$member findITerm CLK]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    incr index
+  }
 }

@@ -65,8 +65,11 @@ foreach iterm [$root_net getITerms] {
 [$register_root findITerm X] connect $register_net
 
 # partition branch
-# A second root buffer beside the PLL drives a net of the four partition
-# clock pins, which the builder buffers as a tree of its own.
+# A second root buffer beside the PLL drives a chain of clock buffers to each
+# partition clock pin, every chain with the same number of stages, the last
+# just south of the pin. Given the pins as one net, the builder moved the
+# root buffer to their centre, and its long-wire repair then put buffers on
+# the PLL's net, past which the timer saw no clock.
 set partition_net [odb::dbNet_create $block partition_clock]
 $partition_net setSigType CLOCK
 set partition_root [odb::dbInst_create $block [[ord::get_db] findMaster $cts(root_buffer)] partition_clock_root]
@@ -74,9 +77,24 @@ $partition_root setLocation [dbu $root_x] [dbu $root_y]
 $partition_root setPlacementStatus PLACED
 [$partition_root findITerm A] connect $root_net
 [$partition_root findITerm X] connect $partition_net
+set boxes [clock::keepout_boxes $cts(keepout_margin)]
+set targets {}
+set longest 0
 foreach iterm $partition_clock_pins {
-  $iterm connect $partition_net
+  lassign [clock::pin_centre $iterm] x y
+  set y [expr {$y - $cts(pin_buffer_offset)}]
+  lappend targets [list $iterm [dbu $x] [dbu $y]]
+  set longest [tcl::mathfunc::max $longest [expr {abs($x - $root_x) + abs($y - $root_y)}]]
 }
+set stages [expr {max(1, int(ceil($longest / $cts(trunk_spacing))))}]
+set partition_chains {}
+foreach target $targets {
+  lassign $target iterm x y
+  set name [[$iterm getInst] getName]_clock
+  $iterm connect [clock::trunk $cts(root_buffer) $name $partition_net [dbu $root_x] [dbu $root_y] $x $y $stages $boxes]
+  lappend partition_chains [list ${name}_0/A [list $root_x $root_y] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+puts "cts: [llength $targets] partition trunks of $stages stages, the longest $longest um"
 
 # clock gates
 # The gates drive their own subtrees, and the synthesized sdlclkp_1 gave them
@@ -88,21 +106,166 @@ foreach inst [$block getInsts] {
   }
 }
 
+# register trunk
+# The builder's own tree over the whole die stacked three of its levels
+# within 100 um and hung the east end of the bank row on a 1.1 mm last hop,
+# which spread the top's registers over 1.0 ns (run R12), and its trees
+# below regional roots hung some registers a level above the others. The
+# registers are split into regions instead, and each region and each group
+# of nearby clock gates gets a chain of clkbuf_16 stages of its own from the
+# root, every chain with the same number of stages. Each region root, and
+# each gate through buffers at the centres of its registers, drives leaf
+# buffers at the centres of clusters of registers.
+set gates {}
+set ungated {}
+set others {}
+foreach iterm [$register_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[$inst getMaster] eq $gate_master} {
+    lappend gates $inst
+  } elseif {[scan::is_register $inst]} {
+    lappend ungated $inst
+  } else {
+    lappend others $iterm
+  }
+}
+set groups {}
+foreach region [clock::regions $ungated {*}$cts(region_grid) 20] {
+  lassign $region x y insts
+  lappend groups [list region $x $y $insts]
+}
+set gate_groups {}
+foreach gate $gates {
+  lassign [flow::centre $gate] x y
+  set joined 0
+  for {set index 0} {$index < [llength $gate_groups]} {incr index} {
+    lassign [lindex $gate_groups $index] gx gy members
+    if {[um [expr {abs($x - $gx) + abs($y - $gy)}]] <= $cts(gate_group_reach)} {
+      lappend members $gate
+      set count [llength $members]
+      lset gate_groups $index [list [expr {($gx * ($count - 1) + $x) / $count}] \
+        [expr {($gy * ($count - 1) + $y) / $count}] $members]
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} {
+    lappend gate_groups [list $x $y [list $gate]]
+  }
+}
+foreach group $gate_groups {
+  lappend groups [list gates {*}$group]
+}
+
+set longest 0
+foreach group $groups {
+  lassign $group kind x y
+  set longest [tcl::mathfunc::max $longest [um [expr {abs($x - [dbu $root_x]) + abs($y - [dbu $root_y])}]]]
+}
+set stages [expr {max(1, int(ceil($longest / $cts(trunk_spacing))))}]
+set tree_nets {}
+set region_nets {}
+set region_roots {}
+set levelled {}
+set index 0
+foreach group $groups {
+  lassign $group kind x y insts
+  set net [clock::trunk $cts(root_buffer) region_${index}_core_clock $register_net \
+    [dbu $root_x] [dbu $root_y] $x $y $stages $boxes]
+  lappend region_nets $net
+  foreach inst $insts {
+    set iterm [$inst findITerm CLK]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts [format "cts: region %d, %s, %d loads, root at %.0f %.0f um" $index $kind [llength $insts] [um $x] [um $y]]
+  if {$kind eq "region"} {
+    lappend region_roots $net
+    clock::leaves $cts(leaf_buffer) clkbuf_leaf_%d_region_${index}_core_clock $net $insts $cts(leaf_size) $boxes
+    lappend levelled [list region_${index}_core_clock_0/A [list $root_x $root_y] region_${index}_core_clock_$stages]
+    incr index
+    continue
+  }
+
+  # A gate group's root drives its few gates directly. A gate's registers
+  # spread along the bank row (1.5 mm for each retire entry), so they are
+  # split into regions too, each with a clock buffer at its centre on the
+  # gate's output.
+  foreach gate $insts {
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set registers [clock::gated_registers $gate]
+    set count [expr {max(1, int(ceil([llength $registers] / double($cts(gate_region_size)))))}]
+    set part 0
+    foreach region [clock::regions $registers $count 1 20] {
+      lassign $region rx ry members
+      lassign [clock::clear_point $boxes $rx $ry] rx ry
+      set name [string map {\\ {} [ _ ] _ . _} [$gate getName]]_$part
+      set sub_net [clock::add_buffer $cts(root_buffer) $name $gate_net $rx $ry]
+      clock::leaves $cts(leaf_buffer) clkbuf_leaf_%d_$name $sub_net $members $cts(leaf_size) $boxes
+      lappend levelled [list $name/A [list [um $rx] [um $ry]] $name]
+      incr part
+    }
+    puts "cts: [$gate getName], [llength $registers] registers in $part regions"
+  }
+  incr index
+}
+# Other loads, the port buffer of core_clk_out that is rebuilt below, hang on
+# the nearest region's root meanwhile.
+foreach iterm $others {
+  lassign [flow::centre [$iterm getInst]] x y
+  set best ""
+  set best_distance inf
+  foreach group $groups net $region_nets {
+    lassign $group kind gx gy
+    if {$kind eq "region" && abs($x - $gx) + abs($y - $gy) < $best_distance} {
+      set best $net
+      set best_distance [expr {abs($x - $gx) + abs($y - $gy)}]
+    }
+  }
+  $iterm disconnect
+  $iterm connect $best
+  puts "cts: [[$iterm getInst] getName] on [$best getName] until the forwarded clock is built"
+}
+puts "cts: $index trunks of $stages stages from [format {%.0f %.0f} $root_x $root_y] um, the longest $longest um"
+
 # trees
+# The builder makes the trees of the other clocks only.
+foreach port $cts(other_clocks) {
+  lappend tree_nets [[$block findBTerm $port] getNet]
+}
+global_connect
+detailed_placement
 clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
   -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
   -sink_clustering_max_diameter $cts(cluster_diameter) -repair_clock_nets \
-  -dont_use_dummy_load -apply_ndr none -no_insertion_delay
-clock::centre_buffers clkbuf_* $cts(centre_reach) $cts(keepout_margin)
+  -dont_use_dummy_load -apply_ndr none -no_insertion_delay \
+  -clk_nets [join [lmap net $tree_nets {$net getName}] " "]
 flow::constraints_after_tree $::env(SDC)
 estimate_parasitics -placement
-clock::adopt_far_sinks clkbuf_leaf_* $cts(sink_reach) $cts(sink_slew) $cts(sram_buffer) far_sink_leaf
+clock::adopt_far_sinks clkbuf_leaf_* $cts(sink_reach) $cts(sink_slew) $cts(leaf_buffer) far_sink_leaf
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
-clock::hoist_gates $cts(tree_suffix) $cts(gate_reach)
-estimate_parasitics -placement
+# partition pins level
+# The chains reach the four partition pins 0.75 ns apart, since the stage
+# delay follows the segment length, and every partition register inherits
+# its pin's offset.
+clock::level $partition_chains $cts(region_buffer) $cts(region_step) $cts(region_tolerance) \
+  $cts(region_rounds) "partition pins"
+
+# regions level
+# Each region lands at its own depth below its root, so every region earlier
+# than the latest, or than the partitions' middle, gets clock buffers ahead
+# of it.
+lassign [clock::partition_latency $::env(PARTITION_LIB)] internal_min internal_max
+set partition_loads [lmap iterm $partition_clock_pins {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+set partition_middle [expr {[clock::mean_arrival $partition_loads] + ($internal_min + $internal_max) / 2.0}]
+clock::level $levelled $cts(region_buffer) $cts(region_step) $cts(region_tolerance) $cts(region_rounds) regions \
+  $partition_middle
 
 # balance
 # The partitions' registers sit the view's internal latency behind their
@@ -110,39 +273,7 @@ estimate_parasitics -placement
 # the earlier one, until the top's mean arrival meets the middle of the
 # partitions' range. Buffers go in one at a time after the root buffer: put
 # between the PLL and the root buffer, the timer lost the clock at them.
-lassign [clock::partition_latency $::env(PARTITION_LIB)] internal_min internal_max
 set internal [expr {($internal_min + $internal_max) / 2.0}]
-set partition_loads [lmap iterm $partition_clock_pins {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-# partition pins level
-# The builder reached the four partition pins up to 0.21 ns apart (R11),
-# and every partition register inherits its pin's offset. A pin more than
-# the tolerance ahead of the latest gets a clock buffer just south of it,
-# one a round.
-for {set round 1} {$round <= $cts(pin_rounds)} {incr round} {
-  set times [lmap pin $partition_loads {clock::arrival $pin}]
-  set latest [tcl::mathfunc::max {*}$times]
-  puts "cts partition pins round $round: [lmap time $times {format %.3f $time}] ns"
-  set early {}
-  foreach iterm $partition_clock_pins time $times {
-    if {$latest - $time > $cts(pin_tolerance)} {
-      lappend early $iterm
-    }
-  }
-  if {[llength $early] == 0} {
-    break
-  }
-  foreach iterm $early {
-    lassign [clock::pin_centre $iterm] x y
-    set net [$iterm getNet]
-    $iterm disconnect
-    $iterm connect [clock::add_buffer $cts(pin_buffer) partition_pin_delay_[incr pin_delays] $net \
-      [dbu $x] [dbu [expr {$y - $cts(pin_buffer_offset)}]]]
-  }
-  global_connect
-  detailed_placement
-  estimate_parasitics -placement
-}
-
 set count 0
 while 1 {
   set register_mean [clock::register_mean]
@@ -214,6 +345,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The region roots stand a leaf stage earlier than the leaves, which the
+# pin's own buffer and wire make up: hung on leaves alone, the read ports of
+# u_bank0 and u_bank1 came 0.45 ns after the registers' mean.
+foreach net $region_roots {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend leaves [list $net [$iterm getInst]]
+    }
+  }
+}
 set leaves [lmap leaf [lsort -unique $leaves] {
   lassign $leaf net driver
   list $net [clock::arrival [clock::inst_pin $driver X]] {*}[flow::centre $driver]
@@ -235,7 +376,7 @@ foreach iterm $sram_clock_pins {
     if {$distance > $cts(sram_reach)} {
       continue
     }
-    set error [expr {abs($time + $distance * $cts(wire_delay) - $register_mean)}]
+    set error [expr {abs($time + $distance * $cts(wire_delay) + $cts(sram_buffer_delay) - $register_mean)}]
     if {$error < $best_error} {
       set best $net
       set best_error $error
@@ -340,7 +481,7 @@ optimize_mirroring
 # Repair and legalization moved registers away from their leaves.
 flow::constraints_after_tree $::env(SDC)
 estimate_parasitics -placement
-clock::adopt_far_sinks {clkbuf_leaf_* far_sink_leaf_*} $cts(sink_reach) $cts(sink_slew) $cts(sram_buffer) repair_sink_leaf
+clock::adopt_far_sinks {clkbuf_leaf_* far_sink_leaf_*} $cts(sink_reach) $cts(sink_slew) $cts(leaf_buffer) repair_sink_leaf
 global_connect
 detailed_placement
 global_connect

@@ -44,7 +44,7 @@ proc eco_pass {pass} {
   # Registers that repair or legalization left far from their leaf go to a
   # nearer leaf of the same clock, judged on the extracted slew.
   clock::adopt_far_sinks {clkbuf_leaf_* far_sink_leaf_* repair_sink_leaf_* eco*_sink_leaf_*} \
-    $cts(sink_reach) $cts(sink_slew) $cts(sram_buffer) eco${pass}_sink_leaf
+    $cts(sink_reach) $cts(sink_slew) $cts(leaf_buffer) eco${pass}_sink_leaf
 
   # cells as routed
   set routed [dict create]

@@ -46,12 +46,61 @@ foreach line [flow::slack_summary $design(corners)] {
 # timing repair on global-route parasitics
 # Incremental global routing stops on the overflow left to the detailed
 # router (GRT-0232), so the nets are routed again in full after repair.
-# Electrical repair is left to placement and the tree stage: here it ran
-# for over 8 minutes without finishing its first pass. Scan enable is free
-# during timing repair, as in the clock tree stage.
+# Scan enable is free during repair, as in the clock tree stage.
 unset_case_analysis [get_ports $scan(enable)]
 repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
 repair_timing -hold -hold_margin $route(hold_margin)
+
+# slew repair on the nets over the limit
+# The nets are found on global-route parasitics and repaired on placement's
+# estimate with scaled wire capacitance: on global-route parasitics every
+# buffer routes the design again incrementally (7 s a net), and
+# repair_design over the whole top ran for over 8 minutes without finishing
+# its first pass. The repair places buffers on the detailed placer's grid,
+# which only a legalization in this run builds. rsz::repair_net_cmd is
+# repair_design's repair of one net, outside the tool's documented commands,
+# and takes the wire length in metres.
+set file [flow::report_dir]/route_global.slew.before_repair.txt
+report_check_types -max_slew -violators > $file
+set channel [open $file r]
+set slew_nets [dict create]
+foreach line [split [read $channel] "\n"] {
+  if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> name]} {
+    if {[string match *VIOLATED* $line]} {
+      flow::fail "slew repair: unparsed line in $file: $line"
+    }
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    flow::fail "slew repair: no net on $name, see $file"
+  }
+  dict set slew_nets [get_full_name $net] $net
+}
+close $channel
+detailed_placement
+foreach corner $design(corners) {
+  set scene [sta::find_scene $corner]
+  set resistance [expr {[est::wire_signal_resistance $scene] \
+    * [sta::unit_scale distance] / [sta::unit_scale resistance]}]
+  set capacitance [expr {[est::wire_signal_capacitance $scene] * $route(slew_wire_scale) \
+    * [sta::unit_scale distance] / [sta::unit_scale capacitance]}]
+  set_wire_rc -corner $corner -signal -resistance $resistance -capacitance $capacitance
+}
+estimate_parasitics -placement
+set start [clock seconds]
+set cells [llength [[ord::get_db_block] getInsts]]
+dict for {name net} $slew_nets {
+  rsz::repair_net_cmd $net [sta::distance_ui_sta $place(max_wire)] $route(slew_margin) $route(cap_margin)
+}
+puts [format "slew repair: %d nets, %d cells added, %d s" [dict size $slew_nets] \
+  [expr {[llength [[ord::get_db_block] getInsts]] - $cells}] [expr {[clock seconds] - $start}]]
+flow::set_rc $design(corners)
+
 flow::constraints_after_tree $::env(SDC)
 detailed_placement
 route_and_judge [flow::report_dir]/route_global.repair.congestion.rpt
@@ -68,4 +117,5 @@ flow::check_supplies [list $pdn(power) $pdn(ground) $pdn(analog)]
 
 estimate_parasitics -global_routing
 flow::report_timing route_global $design(corners) 10
+puts "route_global: [sta::max_slew_violation_count] pins over the slew limit"
 flow::save $::env(OUT_DIR)/6_1_route_global.odb

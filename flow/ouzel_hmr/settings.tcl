@@ -119,7 +119,23 @@ set cts(clock_gate) sky130_fd_sc_hd__sdlclkp_4
 set cts(delay_buffer) sky130_fd_sc_hd__clkbuf_16
 # the builder names the main tree's buffers after its net
 set cts(tree_suffix) _core_clock
-set cts(gate_reach) 1200
+# register trunk: regions on a grid of starting centres (columns, rows), clock
+# gates within reach share a trunk, a gate's registers in regions of about
+# this many, and a stage of clkbuf_16 every so many um
+set cts(region_grid) {6 3}
+set cts(gate_region_size) 40
+# leaf buffers for clusters of about this many registers
+set cts(leaf_buffer) sky130_fd_sc_hd__clkbuf_16
+set cts(leaf_size) 16
+set cts(gate_group_reach) 400.0
+set cts(trunk_spacing) 1200.0
+set cts(other_clocks) {apb_pclk ref_clk}
+# regions level to the latest within the tolerance (ns), with buffers taken
+# as this long at ss until measured
+set cts(region_buffer) sky130_fd_sc_hd__clkbuf_4
+set cts(region_step) 0.22
+set cts(region_tolerance) 0.08
+set cts(region_rounds) 6
 set cts(sram_reach) 1500
 set cts(sram_buffer) sky130_fd_sc_hd__clkbuf_8
 # clock buffers keep this far from macros and hard blockages, the root
@@ -132,18 +148,16 @@ set cts(centre_reach) 100.0
 # slew at ss (ns), moves to a nearer leaf
 set cts(sink_reach) 120.0
 set cts(sink_slew) 0.20
-# ns per um of clock wire from a leaf buffer, for choosing an SRAM's leaf
+# ns per um of clock wire from a leaf buffer, and of the buffer at the pin,
+# for choosing an SRAM's leaf
 set cts(wire_delay) 0.0008
+set cts(sram_buffer_delay) 0.45
 set cts(balance_tolerance) 0.20
 # core_clk_out: its pin buffer stands this far inside the north edge, and its
 # two buffers take about this long at ss (ns)
 set cts(forward_inset) 8.0
 set cts(forward_buffers) 0.45
-# partition pins within 0.1 ns of each other: a buffer adds 0.2 to 0.3 ns,
-# so a tighter tolerance overshoots
-set cts(pin_tolerance) 0.10
-set cts(pin_rounds) 3
-set cts(pin_buffer) sky130_fd_sc_hd__clkbuf_8
+# the partition pins' last chain stage stands this far south of the pin
 set cts(pin_buffer_offset) 6.0
 set cts(max_delay_buffers) 30
 set cts(setup_margin) 0.0
@@ -153,6 +167,11 @@ set route(adjustment) {met1 0.45 met2 0.35 met3 0.2 met4 0.15 met5 0.1}
 set route(clock_min_layer) met3
 # Diodes added after repair broke the slew limit at a top with 30% margin.
 set route(slew_margin) 50
+set route(cap_margin) 20
+# Slew repair at global route works on placement's estimate with its wire
+# capacitance scaled by this much, since the estimate gave 0.33 to 0.43 of
+# the extracted capacitance on the long top nets.
+set route(slew_wire_scale) 3.0
 # A margin of 0.05 ns left one hold miss of 8 ps at tt.
 set route(hold_margin) 0.08
 set route(antenna_margin) 30
