@@ -44,7 +44,7 @@ switch $case {
       "set_load 0.010 \[all_outputs\]\nset_input_delay 1.0 -clock core_clk \[get_ports no_such_port\]"]
   }
   unconstrained {
-    flow::read_constraints [altered_sdc unconstrained " idle evt_profile" " evt_profile"]
+    flow::read_constraints [altered_sdc unconstrained " idle scan_out" " scan_out"]
     flow::check_constrained
   }
   supply {
