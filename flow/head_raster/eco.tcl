@@ -50,9 +50,12 @@ repair_design -slew_margin 5 -cap_margin 5
 # clock leaves
 # Leaves of 50 registers within 100 um gave 1,009 clock pins over the 150 ps
 # slew limit at tt once routed (run R12). A leaf with more registers than
-# this gets a twin on the same input, which takes the half of its registers
-# farther from it.
+# this, or with more extracted clock slew at ss than this, gets a twin on
+# the same input, which takes the half of its registers farther from it. A
+# leaf of 26 registers still reached 162 ps at tt (run R13), and ss reads
+# about 1.6 times tt on these pins.
 set leaf_limit 30
+set leaf_slew 0.21
 set twins 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf_* [$inst getName]]} {
@@ -66,7 +69,13 @@ foreach inst [$block getInsts] {
       lappend sinks [list $iterm {*}[flow::centre [$iterm getInst]]]
     }
   }
-  if {[llength $sinks] <= $leaf_limit} {
+  set slew 0.0
+  foreach sink $sinks {
+    set iterm [lindex $sink 0]
+    set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    set slew [tcl::mathfunc::max $slew [get_property $pin slew_max_rise]]
+  }
+  if {[llength $sinks] <= $leaf_limit && $slew <= $leaf_slew} {
     continue
   }
   lassign [flow::centre $inst] leaf_x leaf_y
