@@ -525,31 +525,95 @@ proc clock::regions {insts columns rows rounds} {
   return $regions
 }
 
-# A chain of clock buffers from a net to a point, the first stage at the
-# start and the others evenly spaced on the line to the point, stepped
-# clear of the macros. Returns the last stage's output net, named after the
-# chain. With the chains' first stages spread out, the tree builder's repair
-# put long-wire buffers on the PLL's net, past which the timer saw no clock.
-proc clock::trunk {master name input from_x from_y to_x to_y stages boxes} {
+# A chain of clock buffers from a net along a path of points (dbu), the
+# first stage at the start and the others evenly spaced along the path,
+# stepped clear of the macros. Returns the last stage's output net, named
+# after the chain. With the chains' first stages spread out, the tree
+# builder's repair put long-wire buffers on the PLL's net, past which the
+# timer saw no clock.
+proc clock::trunk {master name input path stages boxes} {
+  set lengths {0.0}
+  foreach start [lrange $path 0 end-1] end [lrange $path 1 end] {
+    lappend lengths [expr {[lindex $lengths end] + abs([lindex $end 0] - [lindex $start 0]) \
+      + abs([lindex $end 1] - [lindex $start 1])}]
+  }
+  set total [lindex $lengths end]
   set net $input
   for {set stage 0} {$stage <= $stages} {incr stage} {
-    set x [expr {round($from_x + ($to_x - $from_x) * double($stage) / $stages)}]
-    set y [expr {round($from_y + ($to_y - $from_y) * double($stage) / $stages)}]
-    lassign [clear_point $boxes $x $y] x y
+    set along [expr {$total * $stage / double($stages)}]
+    set leg 0
+    while {$leg < [llength $path] - 2 && [lindex $lengths [expr {$leg + 1}]] < $along} {
+      incr leg
+    }
+    lassign [lindex $path $leg] x0 y0
+    lassign [lindex $path [expr {$leg + 1}]] x1 y1
+    set span [expr {[lindex $lengths [expr {$leg + 1}]] - [lindex $lengths $leg]}]
+    set part [expr {$span > 0 ? ($along - [lindex $lengths $leg]) / $span : 0.0}]
+    lassign [clear_point $boxes [expr {round($x0 + ($x1 - $x0) * $part)}] \
+      [expr {round($y0 + ($y1 - $y0) * $part)}]] x y
     set net [add_buffer $master ${name}_$stage $net $x $y]
   }
   $net rename $name
   return $net
 }
 
+# Length of a path of points (dbu) in um
+proc clock::path_length {path} {
+  set length 0
+  foreach start [lrange $path 0 end-1] end [lrange $path 1 end] {
+    incr length [expr {abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
+  }
+  return [um $length]
+}
+
+# Path for a trunk from the root to a point that keeps to the floorplan's
+# channels: north to the channel between the SRAM rows, along it, and for a
+# point beyond the line-buffer row, up the gap between line buffers nearest
+# the point and along the gap under the partitions. Straight chains put
+# their stages at the SRAMs' edges, and their wires over the read columns
+# overflowed met4 there in global routing.
+proc clock::channel_path {from_x from_y to_x to_y} {
+  set banks {}
+  set lines {}
+  foreach inst [insts_of_master $::design(sram)] {
+    set box [$inst getBBox]
+    if {[$box yMin] < [dbu 300]} {
+      lappend banks $box
+    } else {
+      lappend lines $box
+    }
+  }
+  set bank_top [tcl::mathfunc::max {*}[lmap box $banks {$box yMax}]]
+  set line_bottom [tcl::mathfunc::min {*}[lmap box $lines {$box yMin}]]
+  set line_top [tcl::mathfunc::max {*}[lmap box $lines {$box yMax}]]
+  set channel [expr {($bank_top + $line_bottom) / 2}]
+  set path [list [list $from_x $from_y] [list $from_x $channel]]
+  if {$to_y <= $line_top} {
+    lappend path [list $to_x $channel] [list $to_x $to_y]
+    return $path
+  }
+  set partition_bottom [tcl::mathfunc::min {*}[lmap inst [insts_of_master $::design(partition)] {[$inst getBBox] yMin}]]
+  set upper [expr {($line_top + $partition_bottom) / 2}]
+  set edges [lsort -integer [concat {*}[lmap box $lines {list [$box xMin] [$box xMax]}]]]
+  set best ""
+  foreach {left right} [lrange $edges 1 end-1] {
+    set gap [expr {($left + $right) / 2}]
+    if {$best eq "" || abs($gap - $to_x) < abs($best - $to_x)} {
+      set best $gap
+    }
+  }
+  lappend path [list $best $channel] [list $best $upper] [list $to_x $upper] [list $to_x $to_y]
+  return $path
+}
+
 # Level groups of clock sinks: each entry is {pin location top}, where top
 # is a clock pin or the buffer below which the group's sinks lie. A group
 # whose sinks' mean arrival is more than the tolerance ahead of the latest
-# group's, or of the floor, gets buffers in front of the pin, placed at the
-# location (um). The target stays at the first round's latest mean, and the delay of
-# one buffer is measured again after each round: with a moving target and
-# a guessed delay, the groups overshot one another in turn.
-proc clock::level {entries master step tolerance rounds label {floor 0.0}} {
+# group's gets buffers in front of the pin, placed at the location (um).
+# The target stays at the first round's latest mean, and the delay of one
+# buffer is measured again after each round: with a moving target and a
+# guessed delay, the groups overshot one another in turn.
+proc clock::level {entries master step tolerance rounds label} {
   set target ""
   for {set round 1} {$round <= $rounds} {incr round} {
     set means {}
@@ -560,7 +624,7 @@ proc clock::level {entries master step tolerance rounds label {floor 0.0}} {
       lappend ranges [format "%.3f/%.3f/%.3f" $low $mean $high]
     }
     if {$target eq ""} {
-      set target [tcl::mathfunc::max $floor {*}$means]
+      set target [tcl::mathfunc::max {*}$means]
     } else {
       set moved 0.0
       set added 0
@@ -606,9 +670,9 @@ proc clock::level {entries master step tolerance rounds label {floor 0.0}} {
   puts "clock $label: WARNING not level after $rounds rounds"
 }
 
-# Clock sinks below a buffer, through buffers, or the pin itself when it
-# is not a buffer's. Registers that moved to another leaf after the tree
-# was built count with that leaf's group.
+# Clock sinks below a buffer, through buffers and clock gates, or the pin
+# itself when it is not a buffer's. Registers that moved to another leaf
+# after the tree was built count with that leaf's group.
 proc clock::sinks {top} {
   set inst [[ord::get_db_block] findInst $top]
   if {$inst eq "NULL"} {
@@ -624,8 +688,12 @@ proc clock::sinks {top} {
           continue
         }
         set load [$iterm getInst]
-        if {[$load findITerm X] ne "NULL" && [[$load findITerm X] getNet] ne "NULL"} {
-          lappend next [[$load findITerm X] getNet]
+        set output [$load findITerm X]
+        if {$output eq "NULL"} {
+          set output [$load findITerm GCLK]
+        }
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
         } else {
           lappend pins [inst_pin $load [[$iterm getMTerm] getName]]
         }

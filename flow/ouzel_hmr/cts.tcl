@@ -82,17 +82,18 @@ set targets {}
 set longest 0
 foreach iterm $partition_clock_pins {
   lassign [clock::pin_centre $iterm] x y
-  set y [expr {$y - $cts(pin_buffer_offset)}]
-  lappend targets [list $iterm [dbu $x] [dbu $y]]
-  set longest [tcl::mathfunc::max $longest [expr {abs($x - $root_x) + abs($y - $root_y)}]]
+  set path [clock::channel_path [dbu $root_x] [dbu $root_y] [dbu $x] [dbu [expr {$y - $cts(pin_buffer_offset)}]]]
+  lappend targets [list $iterm $path]
+  set longest [tcl::mathfunc::max $longest [clock::path_length $path]]
 }
 set stages [expr {max(1, int(ceil($longest / $cts(trunk_spacing))))}]
 set partition_chains {}
 foreach target $targets {
-  lassign $target iterm x y
+  lassign $target iterm path
   set name [[$iterm getInst] getName]_clock
-  $iterm connect [clock::trunk $cts(root_buffer) $name $partition_net [dbu $root_x] [dbu $root_y] $x $y $stages $boxes]
-  lappend partition_chains [list ${name}_0/A [list $root_x $root_y] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  $iterm connect [clock::trunk $cts(root_buffer) $name $partition_net $path $stages $boxes]
+  lappend partition_chains [list ${name}_1/A [lmap value [flow::centre [$block findInst ${name}_1]] {um $value}] \
+    [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 puts "cts: [llength $targets] partition trunks of $stages stages, the longest $longest um"
 
@@ -163,18 +164,21 @@ foreach group $gate_groups {
 set longest 0
 foreach group $groups {
   lassign $group kind x y
-  set longest [tcl::mathfunc::max $longest [um [expr {abs($x - [dbu $root_x]) + abs($y - [dbu $root_y])}]]]
+  set longest [tcl::mathfunc::max $longest [clock::path_length [clock::channel_path [dbu $root_x] [dbu $root_y] $x $y]]]
 }
 set stages [expr {max(1, int(ceil($longest / $cts(trunk_spacing))))}]
 set tree_nets {}
 set region_nets {}
 set region_roots {}
+set chains {}
+set region_entries {}
+set gated_entries {}
 set levelled {}
 set index 0
 foreach group $groups {
   lassign $group kind x y insts
   set net [clock::trunk $cts(root_buffer) region_${index}_core_clock $register_net \
-    [dbu $root_x] [dbu $root_y] $x $y $stages $boxes]
+    [clock::channel_path [dbu $root_x] [dbu $root_y] $x $y] $stages $boxes]
   lappend region_nets $net
   foreach inst $insts {
     set iterm [$inst findITerm CLK]
@@ -182,13 +186,18 @@ foreach group $groups {
     $iterm connect $net
   }
   puts [format "cts: region %d, %s, %d loads, root at %.0f %.0f um" $index $kind [llength $insts] [um $x] [um $y]]
+  set chain [list region_${index}_core_clock_1/A \
+    [lmap value [flow::centre [$block findInst region_${index}_core_clock_1]] {um $value}] \
+    region_${index}_core_clock_$stages]
+  lappend chains $chain
   if {$kind eq "region"} {
+    lappend region_entries $chain
     lappend region_roots $net
     clock::leaves $cts(leaf_buffer) clkbuf_leaf_%d_region_${index}_core_clock $net $insts $cts(leaf_size) $boxes
-    lappend levelled [list region_${index}_core_clock_0/A [list $root_x $root_y] region_${index}_core_clock_$stages]
     incr index
     continue
   }
+  lappend gated_entries $chain
 
   # A gate group's root drives its few gates directly. A gate's registers
   # spread along the bank row (1.5 mm for each retire entry), so they are
@@ -258,14 +267,36 @@ clock::level $partition_chains $cts(region_buffer) $cts(region_step) $cts(region
   $cts(region_rounds) "partition pins"
 
 # regions level
-# Each region lands at its own depth below its root, so every region earlier
-# than the latest, or than the partitions' middle, gets clock buffers ahead
-# of it.
-lassign [clock::partition_latency $::env(PARTITION_LIB)] internal_min internal_max
-set partition_loads [lmap iterm $partition_clock_pins {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-set partition_middle [expr {[clock::mean_arrival $partition_loads] + ($internal_min + $internal_max) / 2.0}]
-clock::level $levelled $cts(region_buffer) $cts(region_step) $cts(region_tolerance) $cts(region_rounds) regions \
-  $partition_middle
+# The gated groups come 1.3 to 2 ns after the ungated regions, and levelled
+# one by one the regions and the gates' groups of registers took 279 cells,
+# which crowded the clock layers round the root and round the gates of
+# u_regs and overflowed global routing. So the ungated regions first share
+# clkbuf_16 cells ahead of all their chains until the latest of them is
+# within a cell's delay of the gated groups. Then every chain earlier than
+# the latest gets clock buffers ahead of its second stage, where they stand
+# apart from the other chains' (at the root they overflowed the clock layers
+# round the PLL), and last every region and group of gated registers earlier
+# than the latest.
+
+proc latest_mean {entries} {
+  return [tcl::mathfunc::max {*}[lmap entry $entries {clock::mean_arrival [clock::sinks [lindex $entry 2]]}]]
+}
+for {set shared 0} {$shared < $cts(max_delay_buffers)} {incr shared} {
+  set gap [expr {[latest_mean $gated_entries] - [latest_mean $region_entries]}]
+  puts [format "cts regions: ungated %.3f ns behind the gated groups after %d shared cells" $gap $shared]
+  if {$gap < $cts(region_step)} {
+    break
+  }
+  set loads [lmap entry $region_entries {get_pins [string map {_1/A _0/A} [lindex $entry 0]]}]
+  insert_buffer -buffer_cell $cts(delay_buffer) -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
+    -location [list $root_x $root_y] -buffer_name region_shared_delay_$shared -net_name region_shared_delay_net_$shared
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+clock::level $chains $cts(region_buffer) $cts(region_step) $cts(region_tolerance) $cts(region_rounds) chains
+clock::level [concat $region_entries $levelled] $cts(region_buffer) $cts(region_step) $cts(region_tolerance) \
+  $cts(region_rounds) regions
 
 # balance
 # The partitions' registers sit the view's internal latency behind their
@@ -273,7 +304,9 @@ clock::level $levelled $cts(region_buffer) $cts(region_step) $cts(region_toleran
 # the earlier one, until the top's mean arrival meets the middle of the
 # partitions' range. Buffers go in one at a time after the root buffer: put
 # between the PLL and the root buffer, the timer lost the clock at them.
+lassign [clock::partition_latency $::env(PARTITION_LIB)] internal_min internal_max
 set internal [expr {($internal_min + $internal_max) / 2.0}]
+set partition_loads [lmap iterm $partition_clock_pins {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
 set count 0
 while 1 {
   set register_mean [clock::register_mean]

@@ -79,6 +79,11 @@ foreach line [split [read $channel] "\n"] {
   if {$net eq ""} {
     flow::fail "slew repair: no net on $name, see $file"
   }
+  # Clock nets are left to the tree stage: buffers put on the trunks unlevel
+  # the regions, which turned into 1 ns of hold misses.
+  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    continue
+  }
   dict set slew_nets [get_full_name $net] $net
 }
 close $channel
