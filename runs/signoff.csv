@@ -6,10 +6,10 @@ head_raster,core_area_um2,604755
 head_raster,die_area_um2,622205
 head_raster,excepted_endpoints,0
 head_raster,exceptions,4
-head_raster,hold_slack_ns,0.063231
+head_raster,hold_slack_ns,0.069231
 head_raster,period_ns,13.333
 head_raster,power_mw,35.4474
-head_raster,setup_slack_ns,0.799154
+head_raster,setup_slack_ns,0.418604
 head_raster,synth_cells,42734
 head_raster,timed_endpoints,22456
 head_raster,wire_length_um,1.16249e+06
