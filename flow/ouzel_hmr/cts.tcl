@@ -177,8 +177,12 @@ set levelled {}
 set index 0
 foreach group $groups {
   lassign $group kind x y insts
+  # The gate and the buffers below it stand for two stages of a gate group's
+  # chain: with full chains the gated registers came 1.2 to 2 ns after the
+  # ungated ones, and everything else was delayed to meet them.
+  set chain_stages [expr {$kind eq "gates" ? max(1, $stages - 2) : $stages}]
   set net [clock::trunk $cts(root_buffer) region_${index}_core_clock $register_net \
-    [clock::channel_path [dbu $root_x] [dbu $root_y] $x $y] $stages $boxes]
+    [clock::channel_path [dbu $root_x] [dbu $root_y] $x $y] $chain_stages $boxes]
   lappend region_nets $net
   foreach inst $insts {
     set iterm [$inst findITerm CLK]
@@ -188,7 +192,7 @@ foreach group $groups {
   puts [format "cts: region %d, %s, %d loads, root at %.0f %.0f um" $index $kind [llength $insts] [um $x] [um $y]]
   set chain [list region_${index}_core_clock_1/A \
     [lmap value [flow::centre [$block findInst region_${index}_core_clock_1]] {um $value}] \
-    region_${index}_core_clock_$stages]
+    region_${index}_core_clock_$chain_stages]
   lappend chains $chain
   if {$kind eq "region"} {
     lappend region_entries $chain
@@ -207,6 +211,14 @@ foreach group $groups {
     set gate_net [[$gate findITerm GCLK] getNet]
     set registers [clock::gated_registers $gate]
     set count [expr {max(1, int(ceil([llength $registers] / double($cts(gate_region_size)))))}]
+    # A gate with several groups drives them through a clkbuf_16 beside it:
+    # on its own, a retire entry's gate gave its 1.5 mm net 1.5 ns of slew
+    # at ss.
+    if {$count > 1} {
+      lassign [flow::centre $gate] gx gy
+      set gate_net [clock::add_buffer $cts(root_buffer) \
+        [string map {\\ {} [ _ ] _ . _} [$gate getName]]_drive $gate_net $gx $gy]
+    }
     set part 0
     foreach region [clock::regions $registers $count 1 20] {
       lassign $region rx ry members

@@ -128,8 +128,7 @@ set cts(gate_region_size) 40
 set cts(leaf_buffer) sky130_fd_sc_hd__clkbuf_16
 set cts(leaf_size) 16
 set cts(gate_group_reach) 400.0
-# (segments of 1,200 um went over the slew limit at ss once globally routed)
-set cts(trunk_spacing) 900.0
+set cts(trunk_spacing) 1200.0
 set cts(other_clocks) {apb_pclk ref_clk}
 # regions level to the latest within the tolerance (ns), with buffers taken
 # as this long at ss until measured
