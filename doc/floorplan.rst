@@ -361,45 +361,66 @@ Clock tree
 
 The core clock leaves ``u_pll/clk_out`` through two ``clkbuf_16`` root
 buffers, which stand 8 um clear of the PLL's halo. One drives the top's
-registers, the other the four partitions' ``clk`` pins, each through a tree
-of its own. The register tree is an H-tree over clusters of up to 30
-registers within 60 um.
+registers, the other the four partitions' ``clk`` pins. Both are built by
+the tree stage itself rather than by the tree builder, whose own tree over
+the whole die stacked three of its levels within 100 um and hung the east
+end of the bank row on a 1.1 mm last hop (run R12).
 
-The tree builder places its branch buffers around the macros, and some ended
-at a macro's edge with their loads on the far side. The read column between
-``u_bank2`` and ``u_bank3`` then hung on 1 mm of wire around the bank, with
-1.1 ns of clock slew at tt against the specification's 150 ps. So two steps
-follow the builder. A buffer more than 100 um from the centre of its loads
-moves there, if that spot is clear of the macros. A register more than 120 um
-from its driver, or with more than 0.20 ns of clock slew at ss, moves to the
-nearest leaf buffer, or gets a leaf buffer of its own where none is in reach.
+The top's registers are split into 18 regions by k-means on their places,
+starting from a 6 by 3 grid, and the clock gates within 400 um of each other
+form two more groups (the 16 gates of ``u_regs`` and the four entry gates of
+``u_retire.u_output``). Each region and each gate group gets a chain of
+``clkbuf_16`` stages from the root, one stage every 1,200 um or less, every
+chain with the same number of stages (four at this floorplan), less two for
+a gate group, since the gate and the buffers below it stand for two. The
+chains keep to the channels: north from the root to the channel between the
+SRAM rows, along it, and for a point beyond the line-buffer row up the
+nearest gap between line buffers and along the gap under the partitions. A stage costs
+about 0.35 ns at ss almost whatever its wire, so the number of stages sets
+the delay far more than the length. The region root at the end of a chain
+drives leaf buffers (``clkbuf_16``), each at the centre of a cluster of
+about 16 registers, which keeps the leaf's clock slew near 0.15 ns at ss.
+The registers of each ``u_retire`` entry gate spread over 1.5 mm of the bank
+row, so the gate drives a ``clkbuf_16`` beside it, which drives a
+``clkbuf_16`` at the centre of each group of about 40 of them, and that
+buffer drives their leaves.
 
-The clock gates are then moved up the tree to the buffer whose arrival lets
-their registers meet the mean of the ungated ones. Each SRAM clock pin gets a
-``clkbuf_8`` beside it, fed from the ungated leaf that brings it closest to
-that mean. Before that, the four partition ``clk`` pins are levelled: a pin more than
-0.10 ns ahead of the latest gets a ``clkbuf_8`` 6 um south of it, one a round,
-up to three rounds. Then whichever side is earlier, the top's register tree
-or the partition branch, is delayed by ``clkbuf_16`` cells after its root
-until the top's mean arrival meets the middle of the partitions' registers,
-which sit the internal latency of the partition's view behind their ``clk``
-pins.
+The chains reach their ends at different times, and the gated groups come
+1.2 to 2 ns after the ungated regions, since the gate and the buffers below
+it add two stages. So the ungated regions first share ``clkbuf_16`` cells
+ahead of all their chains at the root, until the latest of them is within a
+cell's delay of the gated groups. Then each chain whose registers' mean
+arrival is ahead of the latest chain's gets ``clkbuf_4`` cells in front of
+its second stage, one short of the estimate in the first round and the
+nearest count of measured steps after it, and last each region and each
+group of gated registers is levelled the same way (a gated group in front of
+its buffer). The partition chains are levelled to the latest pin. Then
+whichever side is earlier, the top's registers or the partitions, is delayed
+by ``clkbuf_16`` cells after its root until the top's mean arrival meets the
+middle of the partitions' registers, which sit the internal latency of the
+partition's view behind their ``clk`` pins. The levelling cells stand apart,
+one pile a chain: put at the root, 180 clock cells within 400 um of the PLL
+overflowed met3 and met4 there in global routing. The insertion delay limit
+leaves the partition pins about 3 ns, since the partitions' registers sit
+up to 2.44 ns behind them: four stages reach the farthest pin in about
+2.8 ns, and five took 3.1 ns.
 
-``core_clk_out`` is driven by a ``clkbuf_16`` beside the ungated buffer of
-the register tree whose arrival, with both buffers and an allowance for the
-wire, comes nearest the registers' mean, and by a ``clkbuf_8`` 8 um inside
-the north pin. After the tree's own repairs, and again in the ECO on
+A register more than 120 um from its leaf, or with more than 0.20 ns of
+clock slew at ss, moves to the nearest leaf, or gets a leaf buffer of its own
+beside the driver of its old leaf, so that it stays at the same depth. Each
+SRAM clock pin gets a ``clkbuf_8`` beside it, fed from the ungated leaf or
+region root that, with an allowance for the wire and that buffer, brings it
+closest to the registers' mean. ``core_clk_out`` is driven by a ``clkbuf_16``
+beside the ungated buffer whose arrival, with both buffers and an allowance
+for the wire, comes nearest the registers' mean, and by a ``clkbuf_8`` 8 um
+inside the north pin. After the tree's own repairs, and again in the ECO on
 extracted parasitics, registers that repair or legalization left far from
-their leaf are reconnected to the nearest leaf of the same clock root.
+their leaf are moved the same way.
 
-As built in run R12, the tree stage reaches the partition pins at 2.635 to
-2.734 ns at ss and the top's registers at 4.607 to 5.626 ns (mean 5.070),
-for an insertion delay of 5.765 ns and a skew of 1.158 ns over both levels.
-The spread comes from the tree's shape, not from the balance steps: the
-leaves at the east end of the bank row hang 1.1 mm from a parent that stands
-with the two buffers above it within 100 um, and the gated entries of
-``u_retire.u_output`` are clocked from high in the tree. Run R12's record
-gives the attempts.
+As built in run R13, the tree stage reaches the partition pins at 2.812 to
+2.950 ns at ss and the top's registers at 4.818 to 5.215 ns (mean 5.056),
+for an insertion delay of 5.400 ns and a skew of 0.582 ns over both levels
+(R12: 5.765 and 1.158 ns). Run R13's record gives the attempts.
 
 Partition clock tree
 ~~~~~~~~~~~~~~~~~~~~

@@ -139,9 +139,20 @@ clock tree uses ideal clocks.
      - 354,769 um2 of cells in the partition, 218,018 um2 of the top's own
      - 22ac69a (partition), 9ae498c (top)
 
+   * - R13
+     - both
+     - partition port budgets by group, partition GDS and sign-off (R13c: SIGNOFF PASS); top clock tree from planned trunks and slew repair at global route, top through global route
+     - +0.419 (partition) at sign-off
+     - 0 at sign-off (partition)
+     - +0.069 (partition) at sign-off
+     - top 66 before repair
+     - lvs, drc, routing and antenna clean (partition)
+     - 356,620 um2 of cells in the partition
+     - 5ccffb7 (partition), 0a4899a (top)
+
 RTL freeze
 ----------
 
 The RTL is frozen at commit f113b08, the last commit that changes
-``rtl/``. Runs R06 to R12 were made on it. Later RTL changes need a reason
+``rtl/``. Runs R06 to R13 were made on it. Later RTL changes need a reason
 from a report, a review or a failing test.

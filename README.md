@@ -12,17 +12,19 @@ stream. A PLL inside the block makes the core clock from a 25 MHz reference.
 ![Routed top level](runs/images/ouzel_hmr_final.png)
 
 Both levels are routed to GDS. The partition signs off: SIGNOFF PASS in run
-R12, rebuilt from the committed files with every recorded figure repeated.
-The top is not signed off. Its latest full sign-off run, R12, ends SIGNOFF
-FAIL on `record` alone, since the partition's power and timing view changed
-in R12; the record was then renewed for those figures. Of the rest, 28
-checks pass (antenna, drc, lvs, routing, slack, gatesim, equiv, power, ir
-and levels among them) and two stand open in `signoff/pending` with their
-figures: `electrical` (signal slew) and `clocks` (port-register skew). So
-the design as a whole is not signed off. The picture shows the routed top of
-run R12: the four partitions along the north edge, the line-buffer SRAMs
-under them, the four bank SRAMs along the south edge and the PLL in the
-south-west corner.
+R13c, with a budget for each port group taken from what the top needed in
+R12. The top is not signed off. Its latest full sign-off run, R12, was built
+with R12's partition and the tree builder's clock tree; it ends SIGNOFF FAIL
+on `record` alone (renewed after), 28 checks pass (antenna, drc, lvs,
+routing, slack, gatesim, equiv, power, ir and levels among them) and two
+stand open in `signoff/pending` with their figures: `electrical` (signal
+slew) and `clocks` (port-register skew). The flow at this commit builds the
+top's core clock tree from planned trunks and repairs slew at global route
+(run R13); that top has passed global routing and has not yet been routed,
+extracted or signed off. So the design as a whole is not signed off. The
+picture shows the routed top of run R12: the four partitions along the north
+edge, the line-buffer SRAMs under them, the four bank SRAMs along the south
+edge and the PLL in the south-west corner.
 
 The RTL is frozen at commit f113b08. Later RTL changes need a reason from a
 report, a review or a failing test.
@@ -31,21 +33,21 @@ report, a review or a failing test.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | PASS, 29 checks with `record`, both modes, every corner | R12, 22ac69a |
-| partition worst setup / hold slack, sign-off | not negative | +0.799 / +0.063 ns | R12, 22ac69a |
-| partition power at the workload | reported | 35.45 mW | R12, 22ac69a |
+| partition sign-off | SIGNOFF PASS | PASS, 29 checks with `record` (slack figures renewed for the new budgets), both modes, every corner | R13c, 5ccffb7 |
+| partition worst setup / hold slack, sign-off | not negative | +0.419 / +0.069 ns | R13c, 5ccffb7 |
+| partition power at the workload | reported | 35.47 mW | R13c, 5ccffb7 |
 | top sign-off | SIGNOFF PASS | FAIL on `record` (partition power and view changed; renewed after), 28 checks pass; `electrical` and `clocks` open in `signoff/pending` | R12, 9ae498c |
 | top worst setup / hold slack, sign-off | not negative | +0.080 / +0.088 ns | R12, 9ae498c |
 | top power at the workload | reported | 246.3 mW | R12, 9ae498c |
 | signal slew at the top, sign-off | at most 0.75 ns | 500 pins over at ss (worst `wire14666/A`, 1.213 ns), 1 at tt | R12, 9ae498c |
-| clock pin slew at tt, both levels | at most 150 ps | met | R12, 9ae498c |
+| clock pin slew at tt, both levels | at most 150 ps | met (partition R13c, top R12) | R13c, 5ccffb7; R12, 9ae498c |
 | port-register skew at the top | at most 0.5 ns | 0.870 ns (`u_bank3.csb1_reg`) | R12, 9ae498c |
 | top antenna rule | no net over | 0 nets | R12, 9ae498c |
 | flat timing, both levels, func and shift at ss and ff | no negative slack | func ss setup -0.114 ns on 7 row output registers, hold met everywhere | R12, 9ae498c |
-| insertion delay from `u_pll/clk_out` at ss | at most 5.5 ns | 4.477 to 5.888 ns (164 of 25,177 sinks over, all at the top) | R12, 9ae498c |
-| skew over both levels | at most 0.8 ns | 1.412 ns | R12, 9ae498c |
-| port budgets between the levels | each half within its budget | 26 of 96 group rows over at the top, each covered by the partition's slack in its group | R12, 9ae498c |
-| top global route | no overflow | 31 before repair, 34 after, mended by detailed routing | R12, 9ae498c |
+| insertion delay from `u_pll/clk_out` at ss | at most 5.5 ns | 4.477 to 5.888 ns (164 of 25,177 sinks over, all at the top); R13 tree stage 5.400 ns | R12, 9ae498c; R13, 0a4899a |
+| skew over both levels | at most 0.8 ns | 1.412 ns; R13 tree stage 0.582 ns | R12, 9ae498c; R13, 0a4899a |
+| port budgets between the levels | each half within its budget | 26 of 96 group rows over at the top with the old budgets; the partition now signs off with budgets that cover R12's top, not yet measured on R13's top | R12, 9ae498c; R13c, 5ccffb7 |
+| top global route | no overflow | 31 before repair, 34 after, mended by detailed routing; R13 66 before repair | R12, 9ae498c; R13, 0a4899a |
 | scan chains | 2 in each partition, 8 core and 1 APB at the top | 9 chains of 3,143 and 69 flops, all flushed on the final netlists | R12, 9ae498c |
 | workload cycles per 512-point profile | at most 1,100 | 1,088 | R12 (bench of both sign-off runs) |
 | two rows of advance per profile | rate reported | 2,041 cycles a profile | R12 |
@@ -75,36 +77,36 @@ a routed GDS with its scan chains through the partitions, whose antenna,
 drc, lvs, routing, slack and power checks pass, as does the clock pin slew
 at both levels (run R12).
 
-Open (each in `signoff/pending` where a check stands for it; run R12's
-record, `runs/r12_clock_trees.rst`, gives the causes and attempts):
+Open (each in `signoff/pending` where a check stands for it; runs R12 and
+R13 give the causes and attempts, in `runs/r12_clock_trees.rst` and
+`runs/r13_trunk_tree.rst`):
 
-* Signal slew at the top (`electrical`): 500 pins over 0.75 ns at ss. The
-  placement stage's repair is the only electrical repair before the ECO,
-  and the placement estimate gives these nets a third to under a half of
-  their extracted wire capacitance, while the global-route estimate tracks
-  extraction. Repair at global route on that estimate, in a bounded form,
-  is the next step.
-* Clock insertion delay (5.888 ns against 5.5) and skew over both levels
-  (1.412 ns against 0.8), and the port-register skew of `clocks` (0.870 ns
-  against 0.5). The partitions' registers now sit within 0.32 ns of each
-  other (4.897 to 5.353 ns); the spread is in the top's register tree, whose
-  builder stacks levels and hangs the east end of the bank row on a 1.1 mm
-  last hop. Two levelling trials on the built tree did not help; a planned
-  trunk for the top's registers is the next attempt.
-* Flat timing misses setup on 7 row output registers by 0.114 ns, because it
-  counts `row_ready`'s budget from the mean clock over both levels while
-  those registers are clocked 0.61 ns earlier.
-* Port budgets: 26 of 96 group rows at the top need more than the
-  partition's half period (cell and event outputs up to 9.57 ns outside
-  against 6.667), each covered by the partition's own slack in that group.
-  The corrected budgets need a partition sign-off with them.
+* The top of run R13, with the planned clock tree, the slew repair at global
+  route and R13c's partition, has not been routed to GDS or signed off. Every
+  top figure above that names R12 comes from the earlier flow.
+* Signal slew at the top (`electrical`, R12): 500 pins over 0.75 ns at ss.
+  The global-route stage now repairs the nets over the limit on a scaled
+  placement estimate (on R12's database: 188 pins over at global route to
+  29).
+* Clock insertion delay (R12 5.888 ns against 5.5) and skew over both
+  levels (1.412 ns against 0.8), and the port-register skew of `clocks`
+  (0.870 ns against 0.5). The planned trunk of R13 gives 5.400 ns and
+  0.582 ns at the tree stage; routing and the ECO move arrivals (R12 added
+  0.12 ns of insertion after the tree stage).
+* Flat timing misses setup on 7 row output registers by 0.114 ns (R12),
+  which were clocked 0.61 ns before the mean; R13's tree puts every top
+  register within 0.4 ns.
+* Port budgets: measured on R12's top; the partition now signs off with
+  budgets that cover those figures (R13c), but they have not been measured
+  on an R13 top.
 * The partition is 2.5 times its first estimated size, so the outline is
   wider than the plan's 2.70 mm (run R03).
 * Two top and five partition mutants survive, each explained in run R02.
 * `make signoff` ran from a clean checkout of 17122aa in one go (every step
   ran, 2 h 53 min on 4 cores, `runs/signoff/make_signoff_clean_17122aa.txt`);
-  the flows have changed since, and their R12 versions ran stage by stage
-  into an empty build folder.
+  the flows have changed since. R13's partition ran stage by stage through
+  `make` (R13b), and then the ECO, finish and views of commit 5ccffb7 ran on
+  R13b's routed database (R13c), which gives the same stamps as `make`.
 
 ## Building and testing
 
@@ -118,7 +120,7 @@ partition's views, takes the top through synthesis, floorplan, power grid and
 placement with its scan chains and floorplan check, and runs the early
 sign-off on both placed levels. Each of the project's own checks has a
 self-test that feeds it a bad input and expects it to fail. From a clean
-checkout it took 32 min on this 15-core machine with no other load than the R12 sign-off checks (commit c2eef96; 16 min 7 s alone at 75e6f95).
+checkout it took 30 min on this 15-core machine beside the R13 top build and a partition sign-off (commit 0a3af26; 16 min 7 s alone at 75e6f95).
 
 Routing, GDS and the full sign-off take about two hours and are outside CI.
 `make signoff` runs every step from a clean checkout and prints a table of
