@@ -40,17 +40,39 @@ proc eco_pass {pass} {
   }
   report_check_types -max_slew -max_capacitance -violators > [flow::report_dir]/eco.drv_pass$pass.txt
 
-  # clock sinks
-  # Registers that repair or legalization left far from their leaf go to a
-  # nearer leaf of the same clock, judged on the extracted slew.
-  clock::adopt_far_sinks {clkbuf_leaf_* far_sink_leaf_* repair_sink_leaf_* eco*_sink_leaf_*} \
-    $cts(sink_reach) $cts(sink_slew) $cts(leaf_buffer) eco${pass}_sink_leaf
-
   # cells as routed
+  # Taken before the clock sinks move, so that a leaf buffer added for them
+  # is legalized with the repair's cells.
   set routed [dict create]
   foreach inst [$block getInsts] {
     dict set routed [$inst getName] [[$inst getMaster] getName]
   }
+
+  # clock sinks
+  # Registers that repair or legalization left far from their leaf go to a
+  # nearer leaf of the same clock, judged on the extracted slew. The tree
+  # stage's leaves of 16 registers come to 0.16 to 0.23 ns at ss once
+  # extracted, and the tree stage's 0.20 ns moved 555 registers here, so the
+  # ECO holds them to 0.23 ns, about 145 ps at tt against the limit of 150.
+  clock::adopt_far_sinks {clkbuf_leaf_* far_sink_leaf_* repair_sink_leaf_* eco*_sink_leaf_*} \
+    $cts(sink_reach) 0.23 $cts(leaf_buffer) eco${pass}_sink_leaf
+
+  # A clock buffer whose loads all moved is taken out: its net kept only the
+  # driver, which got no routing guide, and the detailed router stopped on
+  # it (DRT-0222).
+  set emptied 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0} {
+      continue
+    }
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {[$driver findITerm X] ne "NULL" && [[$driver findITerm X] getNet] eq $net} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr emptied
+    }
+  }
+  puts "eco pass $pass: $emptied clock buffers left without loads removed"
 
   # repair
   # Weak repeaters are kept out: this repair times the nets that it makes
