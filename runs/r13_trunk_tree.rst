@@ -231,10 +231,47 @@ cannot resize.
 Top results
 -----------
 
-The top of R13 (commit 0a4899a, R13c's partition views) passed global
-routing with an overflow of 66 before repair and was in detailed routing
-when this record was committed. Its routed figures, its sign-off and the
-project's own checks on it (flat timing, insertion and skew, port budgets,
-scan shift) have not been run, so every top figure of the README still names
-R12. The partition's own checks on R13c that did run: scan shift on its
-final netlist passed both chains (``make check-scan-head-final``).
+The top of R13 (flow of commit 454e2af, R13c's partition) was routed to GDS
+and signed off; every figure below is from that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R12 (9ae498c)
+     - R13 (454e2af)
+   * - sign-off
+     - FAIL on ``record``; ``electrical``, ``clocks`` open
+     - FAIL on ``record`` (excepted endpoints 538 against 552); 28 pass; ``electrical``, ``clocks`` open
+   * - setup / hold at sign-off (ns)
+     - +0.080 / +0.088
+     - +0.333 / +0.058
+   * - slew pins over 0.75 ns at ss
+     - 500 (worst 1.213 ns)
+     - 180 (worst ``u_bank0.u_macro/din0[27]``, 1.082 ns)
+   * - register clock pins over 150 ps at tt
+     - 0
+     - 348 of 2,996 (worst ``u_bank0.din0[6]_reg``, 250.5 ps)
+   * - insertion delay / skew, both levels (own check)
+     - 5.888 / 1.412 ns
+     - 5.548 / 0.985 ns (655 sinks over 5.5 ns, earliest the ``lb_rdata`` registers at 4.563 ns)
+   * - flat timing (own check)
+     - func ss -0.114 ns
+     - passes in all four sessions
+   * - port budgets (own check)
+     - 26 of 96 rows over
+     - 2 of 96 over: hold of ``rst_n`` and ``cfg_step_limit`` at ff, -0.026 and -0.047 ns
+   * - scan shift, 9 chains (own check)
+     - passes
+     - passes
+   * - power at the workload
+     - 246.3 mW
+     - 245.75 mW
+
+Cause of what is left, as far as read: the ECO moved 449 registers onto
+other leaves on extracted slew, and the leaves of 16 registers come out
+slower once routed than at the tree stage, so clock pin slew at tt now
+fails and the spread grew from 0.582 ns at the tree stage to 0.985 ns.
+Leaves of fewer registers, or split in the ECO as the partition's are, are
+the next step. The clock pin slew and the ``rst_n`` hold budget were not
+analysed further in this run.

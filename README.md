@@ -20,8 +20,8 @@ routing, slack, gatesim, equiv, power, ir and levels among them) and two
 stand open in `signoff/pending` with their figures: `electrical` (signal
 slew) and `clocks` (port-register skew). The flow at this commit builds the
 top's core clock tree from planned trunks and repairs slew at global route
-(run R13); that top has passed global routing and has not yet been routed,
-extracted or signed off. So the design as a whole is not signed off. The
+(run R13); that top's sign-off also ends FAIL on `record` alone, with
+`electrical` (180 slew pins) and `clocks` (clock pin slew at tt) open. So the design as a whole is not signed off. The
 picture shows the routed top of run R12: the four partitions along the north
 edge, the line-buffer SRAMs under them, the four bank SRAMs along the south
 edge and the PLL in the south-west corner.
@@ -81,9 +81,13 @@ Open (each in `signoff/pending` where a check stands for it; runs R12 and
 R13 give the causes and attempts, in `runs/r12_clock_trees.rst` and
 `runs/r13_trunk_tree.rst`):
 
-* The top of run R13, with the planned clock tree, the slew repair at global
-  route and R13c's partition, has not been routed to GDS or signed off. Every
-  top figure above that names R12 comes from the earlier flow.
+* The top of run R13 (flow of 454e2af) is routed and signed off with
+  SIGNOFF FAIL on `record` (excepted endpoints) and `electrical` and
+  `clocks` open: 180 slew pins at ss (R12: 500), 348 clock pins over 150 ps
+  at tt, setup +0.333 ns, hold +0.058 ns. Own checks on it: insertion
+  5.548 ns and skew 0.985 ns (655 sinks over), flat timing passes, port
+  budgets 2 of 96 rows over (hold of `rst_n` and `cfg_step_limit`), scan
+  shift passes. The table rows that name R12 are the earlier flow's.
 * Signal slew at the top (`electrical`, R12): 500 pins over 0.75 ns at ss.
   The global-route stage now repairs the nets over the limit on a scaled
   placement estimate (on R12's database: 188 pins over at global route to
