@@ -22,7 +22,7 @@ slew) and `clocks` (port-register skew). The flow at this commit builds the
 top's core clock tree from planned trunks and repairs slew at global route
 (run R13); that top's sign-off also ends FAIL on `record` alone, with
 `electrical` (180 slew pins) and `clocks` (clock pin slew at tt) open. So the design as a whole is not signed off. The
-picture shows the routed top of run R12: the four partitions along the north
+picture shows the routed top of run R13: the four partitions along the north
 edge, the line-buffer SRAMs under them, the four bank SRAMs along the south
 edge and the PLL in the south-west corner.
 
@@ -97,9 +97,7 @@ R13 give the causes and attempts, in `runs/r12_clock_trees.rst` and
   (0.870 ns against 0.5). The planned trunk of R13 gives 5.400 ns and
   0.582 ns at the tree stage; routing and the ECO move arrivals (R12 added
   0.12 ns of insertion after the tree stage).
-* Flat timing misses setup on 7 row output registers by 0.114 ns (R12),
-  which were clocked 0.61 ns before the mean; R13's tree puts every top
-  register within 0.4 ns.
+* Flat timing passed on R13 (it missed by 0.114 ns on R12's top).
 * Port budgets: measured on R12's top; the partition now signs off with
   budgets that cover those figures (R13c), but they have not been measured
   on an R13 top.
