@@ -48,8 +48,8 @@
       "+test=wrap",
       "+test=rowhold",
       "+test=disable",
-      "+test=corereset",
-      "+test=apbreset",
+      "+test=corereset,coretraffic,corerelease,coreassert",
+      "+test=apbreset,apbrelease,apbassert",
       "+test=samecells",
       "+test=tworow",
       "+test=halfrow",

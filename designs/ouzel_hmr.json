@@ -49,8 +49,8 @@
       "+test=wrap",
       "+test=rowhold",
       "+test=disable",
-      "+test=corereset,coretraffic,corerelease",
-      "+test=apbreset,apbrelease",
+      "+test=corereset,coretraffic,corerelease,coreassert",
+      "+test=apbreset,apbrelease,apbassert",
       "+test=samecells",
       "+test=tworow",
       "+test=halfrow",

@@ -84,7 +84,8 @@ or run marked planned has not been run yet.
        first cycle after it by ``apbreset`` and ``apbrelease``, and
        ``pready`` during it is checked by ``apbrelease``. ``corereset`` and
        ``apbreset`` pass in run R02, and all five pass in the bench check
-       of run R12's top sign-off (16 of 16 items).
+       of run R12's top sign-off (16 of 16 items). The section "Resets and
+       ports" below gives the run for each point.
    * - DR-7
      - turned SRAMs' supply rings miss the met5 straps
      - Turned R90, the met4 ring lines run parallel to the met5 straps, and a
@@ -194,3 +195,93 @@ or run marked planned has not been run yet.
        intact or has no effect
      - ``apbreset`` run, with a ``STEP_LIMIT`` write cut by the reset
        (pass, run R02)
+
+Resets and ports
+----------------
+
+The interface specification has two resets, each of one clock domain. The
+core reset comes from ``rst_n`` together with the synchronized PLL lock, and
+the APB reset from ``apb_presetn``. The reference clock drives only the PLL
+and has no reset of its own. Its lock releases the core reset at bring-up in
+every run, and it cannot be taken away at the ports. For each reset the table
+gives the bench run that applies it alone in mid-traffic, the run that makes
+an access in the first cycle after it ends, and the run that checks that no
+port takes a transfer while the logic behind it is in reset. Both sign-off
+configurations, the partition's and the top's, run these.
+
+.. list-table:: Resets and ports
+   :header-rows: 1
+   :widths: 10 16 14 48 12
+
+   * - reset
+     - case
+     - port
+     - run and what it checks
+     - result
+   * - core
+     - alone in mid-traffic
+     - head streams, row output
+     - ``coretraffic`` lets ``rst_n`` fall 2 ns before a core edge at which
+       head beats and a row beat are taken. ``corereset`` resets the core
+       with every head stopped by a held band and a ``STATUS`` read pending.
+     - pass
+   * - core
+     - first cycle after
+     - APB
+     - ``corerelease`` starts a ``STEP_LIMIT`` read or write in each of the
+       12 APB cycles from the rise of ``rst_n``. Each one either ends with
+       ``pslverr`` in its first access cycle or is served, and the first one
+       served lies next to the first ``APB_STATUS`` read that shows
+       ``CORE_RESET`` clear.
+     - pass
+   * - core
+     - first cycle after
+     - head streams, row output
+     - ``coretraffic`` offers a header on every head from inside the reset.
+       Each head must take it in its first ready cycle, which must come
+       after the clear, and the rows that follow must match the case.
+     - pass
+   * - core
+     - no transfer in reset
+     - head streams, row output
+     - ``coretraffic`` checks every ``headN_ready`` and ``row_valid`` 1 ns
+       after ``rst_n`` falls and up to the end of the clear. ``corereset``
+       does the same in test mode with no clock edge, and a monitor in every
+       run checks them from the fifth core edge of a core reset.
+     - pass
+   * - core
+     - no transfer in reset
+     - APB, core registers
+     - ``coreassert`` starts a ``STEP_LIMIT`` read or write in each APB cycle
+       from four before to four after the fall of ``rst_n``. Every access
+       that starts after the fall must end at once with ``pslverr`` and read
+       data 0, and no cut write may reach ``STEP_LIMIT`` after the reset.
+       ``corereset`` reads ``CTRL`` and writes ``STEP_LIMIT`` while
+       ``CORE_RESET`` reads 1.
+     - pass
+   * - APB
+     - alone in mid-traffic
+     - APB, head streams, row output
+     - ``apbreset`` resets the APB domain at a third and at two thirds of a
+       four-head stream, the second time during a ``STEP_LIMIT`` write, and
+       rows, counters and configuration must be unchanged. ``apbassert``
+       cuts a ``STEP_LIMIT`` read or write in each of its access cycles.
+     - pass
+   * - APB
+     - first cycle after
+     - APB
+     - ``apbreset`` reads ``CTRL`` in the first cycle after the reset.
+       ``apbrelease`` starts an ``ID`` read, a ``STEP_LIMIT`` read or a write
+       in each of the first 6 cycles, and ``apbassert`` a read or write in
+       each of the first 3 cycles after a cut access. Each must complete
+       without ``pslverr`` and with the expected data, and a cut write must
+       never land after a later one.
+     - pass
+   * - APB
+     - no transfer in reset
+     - APB
+     - ``apbrelease`` checks that ``apb_pready`` is low 1 ns after
+       ``apb_presetn`` falls and that a ``STEP_LIMIT`` write knocking during
+       the reset has no effect. A monitor in every run checks that
+       ``apb_pready`` stays low while ``apb_presetn`` is low.
+     - pass

@@ -1560,6 +1560,129 @@ module ouzel_tb;
     wait_status(32'h1, 32'h0, "clear after the last core reset", 4000);
   endtask
 
+  // Core register accesses around the fall of rst_n. One access starts in
+  // each APB cycle from four before the one in which rst_n falls to four
+  // after it. An access that starts before the fall may still complete
+  // normally. One that starts after it meets a core in reset, so it must end
+  // with pslverr and read data 0, in its first access cycle or at the latest
+  // one cycle after the first APB_STATUS read that shows CORE_RESET has
+  // ended. A write cut this way must not reach STEP_LIMIT after the release.
+  localparam int ASSERT_OFFSETS = 4;
+
+  task automatic drop_core_reset();
+    rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    ready_allowed = 4'h0;
+    ctrl_value = 4'h0;
+  endtask
+
+  task automatic raise_core_reset();
+    wait_core_reset(1'b1, 20);
+    repeat (2) @(posedge apb_pclk);
+    #1;
+    rst_n = 1'b1;
+    u_apb.mark_aligned();
+    wait_core_reset(1'b0, 400);
+  endtask
+
+  task automatic core_assert_accesses();
+    logic [31:0] value;
+    logic [31:0] wdata;
+    bit     slverr;
+    bit     completed;
+    longint fallen_at;
+    longint ended_at;
+    int     status_end;
+    int     latest;
+    int     ended;
+    bit     write;
+    string  access;
+    string  outcomes;
+
+    if (ctrl_value != 4'h0)
+      set_ctrl(4'h0);
+
+    // where CORE_RESET first reads 1, from back-to-back reads
+    @(posedge apb_pclk);
+    #5;
+    drop_core_reset();
+    fallen_at = apb_cycles;
+    status_end = -1;
+    while (status_end < 0 && apb_cycles - fallen_at < 20) begin
+      read_register(ADDR_APB_STATUS, value);
+      if (value[0])
+        status_end = int'(apb_cycles - fallen_at);
+    end
+    if (status_end < 0)
+      abandon("APB_STATUS.CORE_RESET still 0 in reads up to 20 APB cycles after rst_n fell");
+    $display("core reset entry: the first APB_STATUS read showing CORE_RESET ends %0d APB cycles after rst_n fell",
+             status_end);
+    raise_core_reset();
+
+    for (int pass = 0; pass < 2; pass++) begin
+      write = pass[0];
+      if (write)
+        access = "write";
+      else
+        access = "read";
+      outcomes = "";
+      for (int k = -ASSERT_OFFSETS; k <= ASSERT_OFFSETS; k++) begin
+        // A read served before the fall returns this value, not the reset one.
+        write_register(ADDR_STEP_LIMIT, 32'h0ABC);
+        wdata = 32'h6000 + 32'(k + ASSERT_OFFSETS);
+
+        @(posedge apb_pclk);
+        fork
+          begin
+            repeat (ASSERT_OFFSETS + k) @(posedge apb_pclk);
+            #1;
+            u_apb.mark_aligned();
+            u_apb.transfer(write, ADDR_STEP_LIMIT, wdata, value, slverr, completed);
+            ended_at = apb_cycles;
+          end
+          begin
+            repeat (ASSERT_OFFSETS) @(posedge apb_pclk);
+            #5;
+            drop_core_reset();
+            fallen_at = apb_cycles;
+          end
+        join
+        if (!completed)
+          abandon($sformatf("STEP_LIMIT %s starting %0d APB cycles from the fall of rst_n did not complete",
+                            access, k));
+        outcomes = {outcomes, slverr ? "E" : "."};
+        ended = int'(ended_at - fallen_at);
+        latest = (k + 2 > status_end + 1) ? k + 2 : status_end + 1;
+
+        if (k > 0 && !slverr)
+          fail($sformatf("STEP_LIMIT %s starting %0d APB cycles after rst_n fell completed without pslverr",
+                         access, k));
+        if (slverr && !write && value != 32'h0)
+          fail($sformatf("STEP_LIMIT read starting %0d APB cycles from the fall of rst_n: pslverr with data %h, not 0",
+                         k, value));
+        if (slverr && ended > latest)
+          fail($sformatf("STEP_LIMIT %s starting %0d APB cycles from the fall of rst_n: pslverr %0d APB cycles after the fall, at the latest %0d expected",
+                         access, k, ended, latest));
+        if (!slverr && !write && value[15:0] != 16'h0ABC)
+          fail($sformatf("STEP_LIMIT read starting %0d APB cycles from the fall of rst_n reads %h, not 0ABC",
+                         k, value));
+
+        raise_core_reset();
+        expect_register(ADDR_STEP_LIMIT, 32'hFFFF, 32'hFFFF,
+                        $sformatf("STEP_LIMIT after a core reset that met a %s starting %0d APB cycles from its fall",
+                                  access, k));
+      end
+      $display("core reset entry: STEP_LIMIT %s at APB cycles %0d to %0d from the fall of rst_n: %s (E is pslverr)",
+               {access, "s"}, -ASSERT_OFFSETS, ASSERT_OFFSETS, outcomes);
+    end
+
+    core_in_reset = 1'b0;
+    step_limit_value = 16'hFFFF;
+    start_row_value = 12'd0;
+    check_reset_values();
+    wait_status(32'h1, 32'h0, "clear after the last core reset", 4000);
+  endtask
+
   // APB accesses around an APB reset. Every reset cuts an ID read in its
   // access phase, after pready has risen, so pready must fall with
   // apb_presetn. A STEP_LIMIT write then knocks for the length of the reset
@@ -1654,6 +1777,143 @@ module ouzel_tb;
     check_after_apb_reset();
   endtask
 
+  // APB resets that cut a core register access while it crosses to the core
+  // and back. The reset falls in each access cycle of a STEP_LIMIT read or
+  // write, and the next access starts in one of the first three APB cycles
+  // after the release. It must complete normally and must not be answered by
+  // the handshake of the cut access. A cut write completes intact or has no
+  // effect, and never lands after a later write.
+  localparam int CUT_OFFSETS = 3;
+
+  task automatic timed_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit slverr, output int length);
+    longint access_at;
+    bit completed;
+    @(posedge apb_pclk);
+    #1;
+    u_apb.mark_aligned();
+    access_at = apb_cycles;
+    u_apb.transfer(write, address, wdata, rdata, slverr, completed);
+    length = int'(apb_cycles - access_at);
+    if (!completed)
+      abandon($sformatf("APB %s of %h did not complete", write ? "write" : "read", address));
+    if (slverr)
+      fail($sformatf("pslverr on %s of %h", write ? "write" : "read", address));
+  endtask
+
+  // Returns whether the reset came before the access completed.
+  task automatic cut_access_with_apb_reset(input bit write, input logic [15:0] wdata, input int cycle,
+                                           output bit cut);
+    logic [31:0] value;
+    bit slverr;
+    bit completed;
+
+    @(posedge apb_pclk);
+    #1;
+    u_apb.mark_aligned();
+    fork
+      u_apb.transfer(write, ADDR_STEP_LIMIT, {16'd0, wdata}, value, slverr, completed);
+      begin
+        repeat (cycle) @(posedge apb_pclk);
+        #8;
+        apb_presetn = 1'b0;
+      end
+    join
+    cut = !completed;
+    if (completed && slverr)
+      fail($sformatf("STEP_LIMIT %s ended with pslverr before an APB reset", write ? "write" : "read"));
+    repeat (2) @(posedge apb_pclk);
+    #1;
+    apb_presetn = 1'b1;
+    u_apb.mark_aligned();
+  endtask
+
+  task automatic apb_assert_accesses();
+    logic [31:0] value;
+    logic [15:0] held_value;
+    logic [15:0] cut_value;
+    logic [15:0] next_value;
+    bit     slverr;
+    bit     cut;
+    bit     completed;
+    int     length [2];
+    int     cuts;
+    int     tries;
+    string  name;
+
+    set_ctrl(4'h6);
+    timed_access(1'b0, ADDR_STEP_LIMIT, '0, value, slverr, length[0]);
+    timed_access(1'b1, ADDR_STEP_LIMIT, {16'd0, step_limit_value}, value, slverr, length[1]);
+    $display("APB reset entry: a STEP_LIMIT read takes %0d APB cycles and a write %0d", length[0], length[1]);
+
+    for (int kind = 0; kind < 3; kind++) begin
+      cuts = 0;
+      tries = 0;
+      for (int cycle = 1; cycle < length[(kind == 0) ? 0 : 1]; cycle++)
+        for (int k = 0; k < CUT_OFFSETS; k++) begin
+          held_value = 16'h2000 + 16'(16 * cycle + k);
+          cut_value = 16'h4000 + 16'(16 * cycle + k);
+          next_value = 16'h6000 + 16'(16 * cycle + k);
+          write_register(ADDR_STEP_LIMIT, {16'd0, held_value});
+          step_limit_value = held_value;
+
+          cut_access_with_apb_reset(kind != 0, cut_value, cycle, cut);
+          tries++;
+          if (cut)
+            cuts++;
+          if (k > 0) begin
+            repeat (k) @(posedge apb_pclk);
+            #1;
+            u_apb.mark_aligned();
+          end
+
+          case (kind)
+            0: begin
+              name = "CTRL read after a cut STEP_LIMIT read";
+              u_apb.transfer(1'b0, ADDR_CTRL, '0, value, slverr, completed);
+              if (completed && !slverr && value[3:0] != ctrl_value)
+                fail($sformatf("%s in access cycle %0d, starting %0d APB cycles after apb_presetn rose: data %h, expected %h",
+                               name, cycle, k, value, ctrl_value));
+            end
+            1: begin
+              name = "STEP_LIMIT read after a cut STEP_LIMIT write";
+              u_apb.transfer(1'b0, ADDR_STEP_LIMIT, '0, value, slverr, completed);
+              if (completed && !slverr && value[15:0] != held_value && value[15:0] != cut_value)
+                fail($sformatf("%s in access cycle %0d, starting %0d APB cycles after apb_presetn rose: data %h, expected %h or %h",
+                               name, cycle, k, value, held_value, cut_value));
+            end
+            default: begin
+              name = "STEP_LIMIT write after a cut STEP_LIMIT write";
+              u_apb.transfer(1'b1, ADDR_STEP_LIMIT, {16'd0, next_value}, value, slverr, completed);
+              step_limit_value = next_value;
+            end
+          endcase
+          if (!completed)
+            abandon($sformatf("%s in access cycle %0d, starting %0d APB cycles after apb_presetn rose, did not complete",
+                              name, cycle, k));
+          if (slverr)
+            fail($sformatf("%s in access cycle %0d, starting %0d APB cycles after apb_presetn rose, ended with pslverr",
+                           name, cycle, k));
+
+          // the cut write may have landed, but only before the access above
+          read_register(ADDR_STEP_LIMIT, value);
+          if (kind == 1 && value[15:0] != held_value && value[15:0] != cut_value)
+            fail($sformatf("STEP_LIMIT reads %h after a write cut in access cycle %0d, expected %h or %h",
+                           value, cycle, held_value, cut_value));
+          if (kind != 1 && value[15:0] != step_limit_value)
+            fail($sformatf("STEP_LIMIT reads %h after a %s cut in access cycle %0d and a %s %0d APB cycles after the reset, expected %h",
+                           value, (kind == 0) ? "read" : "write", cycle, name, k, step_limit_value));
+          step_limit_value = value[15:0];
+        end
+      if (cuts < tries - CUT_OFFSETS)
+        fail($sformatf("only %0d of %0d APB resets came before the STEP_LIMIT %s completed", cuts, tries,
+                       (kind == 0) ? "read" : "write"));
+    end
+    $display("APB reset entry: STEP_LIMIT reads and writes cut in every access cycle, next access at APB cycles 0 to %0d after apb_presetn rose",
+             CUT_OFFSETS - 1);
+    check_after_apb_reset();
+  endtask
+
   // Main
 
   // One selection of a run. A run names one selection, or several joined by
@@ -1692,8 +1952,12 @@ module ouzel_tb;
         core_reset_in_flow();
       "corerelease":
         core_release_accesses();
+      "coreassert":
+        core_assert_accesses();
       "apbrelease":
         apb_release_accesses();
+      "apbassert":
+        apb_assert_accesses();
       "startrow": begin
         interrupt_with_start_row();
         band_ready = 1'b1;
