@@ -59,10 +59,14 @@ set_input_delay {*}$core -max 10.0 [get_ports scan_in*]
 set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
 
 # configuration and reset
-# rst_n reached the partition 6.37 ns after the mean clock (R12).
+# rst_n reached the partition 6.37 ns after the mean clock (R12). The
+# earliest configuration input came 0.047 ns before the mean clock at ff
+# (cfg_step_limit[8] of u_head1, run R13's port budgets) and the top's tree
+# moves these arrivals by up to 0.1 ns from run to run, so the inputs are
+# held for 0.15 ns before it.
 set config_in [get_ports {rst_n cfg_enable cfg_discard cfg_step_limit*}]
 set_input_delay {*}$core -max 7.0 $config_in
-set_input_delay {*}$core -min 0.0 $config_in
+set_input_delay {*}$core -min -0.15 $config_in
 
 # outputs to the top
 # The cell and event outputs cross the die to the retire and register units,

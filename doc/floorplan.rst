@@ -349,6 +349,22 @@ placement's estimate and long single wires break the antenna rules. Every
 port has a buffer. Those of the head streams stand in the rows above the
 partitions.
 
+A partition output is driven from inside the partition, where the top's
+repair cannot size or buffer it, so each output whose net spans more than
+400 um gets a ``buf_8`` 12 um outside its pin. Inside the partition every
+port buffer is moved beside its pin before repair. In R13 the placer had left
+the buffer of ``in_ready`` 690 um from its pin, and the partition's timing
+view lumped that wire on the pin as 0.115 pF, which gave each ``in_ready``
+net 0.94 ns of slew at ss in the top.
+
+Routed nets carry two to three times the wire capacitance that placement's
+estimate gives them (R12), and a repair on routed parasitics times the
+buffers it adds with no wire at all. So after global routing, and in each ECO
+pass on extracted parasitics, the nets over the slew limit are listed and
+repaired one by one on placement's estimate with the wire capacitance scaled
+by 3. The ECO lists nets from 0.65 ns, short of the 0.75 ns limit, because
+the antenna diodes added after its repair put up to 0.06 ns more on a net.
+
 Each read column opens into the channel through a mouth 60 um deep, which
 carries a soft placement blockage. Without it the placer put 128 flops of
 ``u_merge2`` and ``u_merge3`` into the ``u_bank2`` and ``u_bank3`` read
@@ -413,9 +429,13 @@ region root that, with an allowance for the wire and that buffer, brings it
 closest to the registers' mean. ``core_clk_out`` is driven by a ``clkbuf_16``
 beside the ungated buffer whose arrival, with both buffers and an allowance
 for the wire, comes nearest the registers' mean, and by a ``clkbuf_8`` 8 um
-inside the north pin. After the tree's own repairs, and again in the ECO on
-extracted parasitics, registers that repair or legalization left far from
-their leaf are moved the same way.
+inside the north pin. After the tree's own repairs, registers that repair
+or legalization left far from their leaf are moved the same way. The ECO
+moves no register. On extracted parasitics, a leaf with more than 24 sinks
+or more than 0.21 ns of clock slew at ss gets a twin on the same input that
+takes the farther half of its sinks, and a region buffer driving clock gates
+is split on slew alone. In R13 the ECO still moved registers, 449 of them
+onto neighbouring leaves, some of which grew to 63 registers.
 
 As built in run R13, the tree stage reaches the partition pins at 2.812 to
 2.950 ns at ss and the top's registers at 4.818 to 5.215 ns (mean 5.056),
@@ -430,6 +450,7 @@ drives the sixteen clock gates, swapped to ``sdlclkp_4``, and one
 ``clkbuf_16`` root for the ungated registers of each quadrant, placed at
 their centre. The tree builder makes trees only below these roots and gates,
 with clusters of up to 50 registers within 100 um. In the partition's ECO,
-each leaf with more than 30 registers gets a twin on the same input that
-takes the farther half. The partition's view puts its registers 2.138 to
-2.440 ns behind the pin at ss (run R12).
+each leaf with more than 30 registers or more than 0.21 ns of extracted
+clock slew at ss gets a twin on the same input that takes the farther half.
+The partition's view puts its registers 2.138 to 2.440 ns behind the pin at
+ss (run R12).

@@ -2,6 +2,7 @@
 
 source flow/lib/setup.tcl
 source flow/lib/eco.tcl
+source flow/lib/clock.tcl
 source flow/lib/report.tcl
 source flow/lib/place.tcl
 source flow/lib/pdn.tcl
@@ -49,70 +50,13 @@ repair_design -slew_margin 5 -cap_margin 5
 
 # clock leaves
 # Leaves of 50 registers within 100 um gave 1,009 clock pins over the 150 ps
-# slew limit at tt once routed (run R12). A leaf with more registers than
-# this, or with more extracted clock slew at ss than this, gets a twin on
-# the same input, which takes the half of its registers farther from it. A
+# slew limit at tt once routed (run R12). A leaf with more than 30
+# registers, or with more than 0.21 ns of extracted clock slew at ss, gets a
+# twin on the same input, which takes the half of its registers farther
+# from it. A
 # leaf of 26 registers still reached 162 ps at tt (run R13), and ss reads
 # about 1.6 times tt on these pins.
-set leaf_limit 30
-set leaf_slew 0.21
-set twins 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_* [$inst getName]]} {
-    continue
-  }
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm X] getNet]
-  set sinks {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend sinks [list $iterm {*}[flow::centre [$iterm getInst]]]
-    }
-  }
-  set slew 0.0
-  foreach sink $sinks {
-    set iterm [lindex $sink 0]
-    set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
-    set slew [tcl::mathfunc::max $slew [get_property $pin slew_max_rise]]
-  }
-  if {[llength $sinks] <= $leaf_limit && $slew <= $leaf_slew} {
-    continue
-  }
-  lassign [flow::centre $inst] leaf_x leaf_y
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set leaf_coordinate [expr {$axis == 1 ? $leaf_x : $leaf_y}]
-  set sinks [lsort -integer -index $axis $sinks]
-  set half [expr {[llength $sinks] / 2}]
-  set low [lrange $sinks 0 [expr {$half - 1}]]
-  set high [lrange $sinks $half end]
-  set low_mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $low {lindex $sink $axis}]]] / [llength $low]}]
-  set high_mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $high {lindex $sink $axis}]]] / [llength $high]}]
-  set moved [expr {abs($low_mean - $leaf_coordinate) > abs($high_mean - $leaf_coordinate) ? $low : $high}]
-  set sum_x 0
-  set sum_y 0
-  foreach sink $moved {
-    incr sum_x [lindex $sink 1]
-    incr sum_y [lindex $sink 2]
-  }
-  set master [$inst getMaster]
-  set twin [odb::dbInst_create $block $master [$inst getName]_twin]
-  set twin_net [odb::dbNet_create $block [$output getName]_twin]
-  $twin_net setSigType CLOCK
-  [$twin findITerm A] connect $input
-  [$twin findITerm X] connect $twin_net
-  foreach sink $moved {
-    set iterm [lindex $sink 0]
-    $iterm disconnect
-    $iterm connect $twin_net
-  }
-  $twin setLocation [expr {$sum_x / [llength $moved] - [$master getWidth] / 2}] \
-    [expr {$sum_y / [llength $moved] - [$master getHeight] / 2}]
-  $twin setPlacementStatus PLACED
-  incr twins
-}
+set twins [flow::split_leaves clkbuf_leaf_* 30 0.21 twin]
 flow::connect_supplies VPWR VGND
 puts "eco: $twins clock leaves split"
 

@@ -34,6 +34,36 @@ if {$place(routability_driven)} {
 }
 global_placement -density $place(density) {*}$options
 
+# port buffers at their pins
+# The placer pulled port buffers toward the logic: in_ready's buffer stood
+# 690 um from its pin, and the partition's timing view then lumps that wire
+# on the pin as 0.115 pF, which gave in_ready 0.94 ns of slew at ss in the
+# top (run R13). Each port buffer goes to the core just inside its pin, and
+# repair then buffers the wire between it and the logic.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set inset [ord::microns_to_dbu $place(port_buffer_inset)]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[[$inst getMaster] getName] ne $place(port_buffer) || [$inst isFixed]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  incr moved
+}
+puts "placement: $moved port buffers moved beside their pins"
+
 # scan chains
 flow::stitch_scan $scan(in) $scan(out) $scan(enable) $scan(band_height) $place(port_buffer)
 flow::connect_supplies VPWR VGND

@@ -62,6 +62,8 @@ set place(density) 0.60
 set place(pad_sites) 1
 # buffer_ports otherwise picks a delay cell
 set place(port_buffer) sky130_fd_sc_hd__buf_2
+# a port buffer stands this far (um) inside the core edge beside its pin
+set place(port_buffer_inset) 3.0
 set place(routability_driven) 1
 set place(timing_driven) 1
 set place(setup_margin) 0.0

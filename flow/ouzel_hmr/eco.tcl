@@ -4,7 +4,8 @@ set input_db 6_route.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/../lib/eco.tcl
-source $flow_dir/clock.tcl
+source $flow_dir/../lib/clock.tcl
+source $flow_dir/repair.tcl
 set_propagated_clock [all_clocks]
 set out $::env(OUT_DIR)
 set block [ord::get_db_block]
@@ -41,46 +42,44 @@ proc eco_pass {pass} {
   report_check_types -max_slew -max_capacitance -violators > [flow::report_dir]/eco.drv_pass$pass.txt
 
   # cells as routed
-  # Taken before the clock sinks move, so that a leaf buffer added for them
-  # is legalized with the repair's cells.
+  # Taken before repair, so that the cells it adds and the twin leaves are
+  # legalized together.
   set routed [dict create]
   foreach inst [$block getInsts] {
     dict set routed [$inst getName] [[$inst getMaster] getName]
   }
 
-  # clock sinks
-  # Registers that repair or legalization left far from their leaf go to a
-  # nearer leaf of the same clock, judged on the extracted slew. The tree
-  # stage's leaves of 16 registers come to 0.16 to 0.23 ns at ss once
-  # extracted, and the tree stage's 0.20 ns moved 555 registers here, so the
-  # ECO holds them to 0.23 ns, about 145 ps at tt against the limit of 150.
-  clock::adopt_far_sinks {clkbuf_leaf_* far_sink_leaf_* repair_sink_leaf_* eco*_sink_leaf_*} \
-    $cts(sink_reach) 0.23 $cts(leaf_buffer) eco${pass}_sink_leaf
-
-  # A clock buffer whose loads all moved is taken out: its net kept only the
-  # driver, which got no routing guide, and the detailed router stopped on
-  # it (DRT-0222).
-  set emptied 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0} {
-      continue
-    }
-    set driver [[lindex [$net getITerms] 0] getInst]
-    if {[$driver findITerm X] ne "NULL" && [[$driver findITerm X] getNet] eq $net} {
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $net
-      incr emptied
-    }
+  # slew repair
+  # The nets over route(eco_slew_list) on the extracted parasitics are
+  # repaired on the scaled wire estimate (top::repair_nets); the list stops
+  # short of the SDC's limit since the antenna diodes added after the repair
+  # put up to 0.06 ns more on a net (R13). Weak repeaters are kept out: a
+  # clkbuf_1 at the west edge of u_bank2 drove 1 mm of wire over the banks
+  # with 5.1 ns of slew, and clkbuf_2 repeaters left 2.9 ns.
+  set nets [top::slew_nets [flow::report_dir]/eco.slew_pass$pass.txt $route(eco_slew_list)]
+  puts [top::repair_nets $nets "eco pass $pass slew repair"]
+  flow::constraints_after_tree $::env(SDC)
+  foreach corner $design(corners) {
+    read_spef -corner $corner $out/eco/pass$pass.$corner.spef
   }
-  puts "eco pass $pass: $emptied clock buffers left without loads removed"
 
-  # repair
-  # Weak repeaters are kept out: this repair times the nets that it makes
-  # without parasitics, so a clkbuf_1 at the west edge of u_bank2 drove 1 mm
-  # of wire over the banks with 5.1 ns of slew, and clkbuf_2 repeaters left
-  # 2.9 ns. For the same reason setup is repaired to a margin, since R08
-  # ended 0.22 ns short on paths that the repair saw as met.
-  repair_design -slew_margin $route(eco_margin) -cap_margin $route(eco_margin)
+  # clock leaves
+  # In R13 this stage moved the registers of each leaf over 0.23 ns of
+  # extracted slew at ss onto neighbouring leaves: 449 registers moved, some
+  # leaves took up to 63 registers, and 348 clock pins ended over the 150 ps
+  # limit at tt. Instead a leaf with more than cts(eco_leaf_limit) sinks or
+  # more than cts(eco_leaf_slew) of clock slew at ss gets a twin on its
+  # input, which takes the half of its sinks farther from it; a region
+  # buffer driving clock gates is split on slew alone. ss reads about 1.6
+  # times tt on these pins, so 0.21 ns at ss is about 130 ps at tt.
+  set twins [flow::split_leaves {clkbuf_leaf_* far_sink_leaf_* repair_sink_leaf_*} \
+    $cts(eco_leaf_limit) $cts(eco_leaf_slew) split$pass]
+  incr twins [flow::split_leaves region_* 1000000 $cts(eco_leaf_slew) split$pass]
+  puts "eco pass $pass: $twins clock buffers split"
+
+  # setup and hold
+  # Setup is repaired to a margin, since R08 ended 0.22 ns short on paths
+  # that the repair saw as met.
   repair_timing -setup -setup_margin $route(eco_setup_margin) -repair_tns 100
   repair_timing -hold -hold_margin $route(hold_margin)
 

@@ -52,11 +52,11 @@ TOP_PLACE_INPUTS := $(TOP)/stamps/pdn $(TOP_FLOW)/place.tcl $(TOP_SETTINGS) $(TO
 TOP_GROUTE_INPUTS := $(TOP)/stamps/place $(TOP_FLOW)/groute.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_SDC)
 TOP_CTS_INPUTS := $(TOP)/stamps/place $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock.tcl flow/lib/clock.tcl $(TOP_SETTINGS) \
 	$(TOP_LIB) $(TOP_SDC)
-TOP_ROUTE_GLOBAL_INPUTS := $(TOP)/stamps/cts $(TOP_FLOW)/route_global.tcl flow/lib/clock.tcl $(TOP_SETTINGS) \
+TOP_ROUTE_GLOBAL_INPUTS := $(TOP)/stamps/cts $(TOP_FLOW)/route_global.tcl $(TOP_FLOW)/repair.tcl flow/lib/clock.tcl $(TOP_SETTINGS) \
 	$(TOP_LIB) $(TOP_SDC)
 TOP_ROUTE_INPUTS := $(TOP)/stamps/route_global $(TOP_FLOW)/route.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_SDC)
 PLL_GDS ?= ip/ouzel_pll/ouzel_pll.gds
-TOP_ECO_INPUTS := $(TOP)/stamps/route $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock.tcl flow/lib/eco.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_SDC)
+TOP_ECO_INPUTS := $(TOP)/stamps/route $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/repair.tcl flow/lib/clock.tcl flow/lib/eco.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_SDC)
 TOP_ANTENNA_INPUTS := $(TOP)/stamps/eco $(TOP_FLOW)/antenna.tcl flow/lib/eco.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_SDC)
 TOP_FINISH_INPUTS := $(TOP)/stamps/antenna $(TOP_FLOW)/finish.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_SDC) \
 	$(wildcard $(PARTITION_GDS) $(PLL_GDS))

@@ -77,6 +77,60 @@ scan::stitch
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $place(port_buffer)
 
+# partition outputs
+# A partition's output pin drives its top net from a cell inside the
+# partition, which the top's repair cannot size or buffer: the four in_ready
+# nets kept 0.94 ns of slew at ss against 0.75 through every repair of R13.
+# Each partition output whose net spans more than place(partition_out_span)
+# gets a buffer just outside its pin, and repair then treats the rest of the
+# net as any other.
+set partition_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $design(partition)} {
+    continue
+  }
+  lassign [bbox_um $inst] ix0 iy0 ix1 iy1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set xs [list [$box xMin] [$box xMax]]
+    set ys [list [$box yMin] [$box yMax]]
+    foreach load [$net getITerms] {
+      if {$load ne $iterm} {
+        lassign [flow::centre [$load getInst]] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set bbox [$bterm getBBox]
+      lappend xs [$bbox xMin]
+      lappend ys [$bbox yMin]
+    }
+    set span [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {$span <= $place(partition_out_span)} {
+      continue
+    }
+    # just outside the edge that the pin stands on
+    set px [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set py [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set gap $place(partition_out_gap)
+    set edges [list [expr {$px - $ix0}] [list [expr {$ix0 - $gap}] $py] \
+      [expr {$ix1 - $px}] [list [expr {$ix1 + $gap}] $py] \
+      [expr {$py - $iy0}] [list $px [expr {$iy0 - $gap}]] \
+      [expr {$iy1 - $py}] [list $px [expr {$iy1 + $gap}]]]
+    set location [lindex [lsort -real -stride 2 -index 0 $edges] 1]
+    insert_buffer -buffer_cell $place(partition_out_buffer) -net [sta::find_net [$net getName]] \
+      -location $location -buffer_name partition_out_buffer_$partition_buffers
+    incr partition_buffers
+  }
+}
+puts "placement: $partition_buffers partition outputs buffered at their pins"
+
 # Repair leaves nets that case analysis holds constant, so the test controls,
 # which fan out to every clock gate and partition, are freed for it.
 set test_ports [get_ports {scan_en test_mode}]

@@ -4,6 +4,7 @@ set input_db 5_cts.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/../lib/clock.tcl
+source $flow_dir/repair.tcl
 set_propagated_clock [all_clocks]
 set_placement_padding -global -left $place(pad_sites) -right $place(pad_sites)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -53,59 +54,12 @@ repair_timing -hold -hold_margin $route(hold_margin)
 
 # slew repair on the nets over the limit
 # The nets are found on global-route parasitics and repaired on placement's
-# estimate with scaled wire capacitance: on global-route parasitics every
-# buffer routes the design again incrementally (7 s a net), and
-# repair_design over the whole top ran for over 8 minutes without finishing
-# its first pass. The repair places buffers on the detailed placer's grid,
-# which only a legalization in this run builds. rsz::repair_net_cmd is
-# repair_design's repair of one net, outside the tool's documented commands,
-# and takes the wire length in metres.
-set file [flow::report_dir]/route_global.slew.before_repair.txt
-report_check_types -max_slew -violators > $file
-set channel [open $file r]
-set slew_nets [dict create]
-foreach line [split [read $channel] "\n"] {
-  if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> name]} {
-    if {[string match *VIOLATED* $line]} {
-      flow::fail "slew repair: unparsed line in $file: $line"
-    }
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} {
-    flow::fail "slew repair: no net on $name, see $file"
-  }
-  # Clock nets are left to the tree stage: buffers put on the trunks unlevel
-  # the regions, which turned into 1 ns of hold misses.
-  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
-    continue
-  }
-  dict set slew_nets [get_full_name $net] $net
-}
-close $channel
-detailed_placement
-foreach corner $design(corners) {
-  set scene [sta::find_scene $corner]
-  set resistance [expr {[est::wire_signal_resistance $scene] \
-    * [sta::unit_scale distance] / [sta::unit_scale resistance]}]
-  set capacitance [expr {[est::wire_signal_capacitance $scene] * $route(slew_wire_scale) \
-    * [sta::unit_scale distance] / [sta::unit_scale capacitance]}]
-  set_wire_rc -corner $corner -signal -resistance $resistance -capacitance $capacitance
-}
-estimate_parasitics -placement
-set start [clock seconds]
-set cells [llength [[ord::get_db_block] getInsts]]
-dict for {name net} $slew_nets {
-  rsz::repair_net_cmd $net [sta::distance_ui_sta $place(max_wire)] $route(slew_margin) $route(cap_margin)
-}
-puts [format "slew repair: %d nets, %d cells added, %d s" [dict size $slew_nets] \
-  [expr {[llength [[ord::get_db_block] getInsts]] - $cells}] [expr {[clock seconds] - $start}]]
-flow::set_rc $design(corners)
-
+# estimate with scaled wire capacitance (top::repair_nets): on global-route
+# parasitics every buffer routes the design again incrementally (7 s a
+# net), and repair_design over the whole top ran for over 8 minutes without
+# finishing its first pass.
+set slew_nets [top::slew_nets [flow::report_dir]/route_global.slew.before_repair.txt {}]
+puts [top::repair_nets $slew_nets "slew repair"]
 flow::constraints_after_tree $::env(SDC)
 detailed_placement
 route_and_judge [flow::report_dir]/route_global.repair.congestion.rpt

@@ -98,6 +98,11 @@ set place(read_inset) 8.0
 set place(pad_sites) 1
 # buffer_ports otherwise picks a delay cell
 set place(port_buffer) sky130_fd_sc_hd__buf_2
+# a partition output whose net spans more than this (um, half perimeter)
+# gets this buffer this far (um) outside the partition's pin
+set place(partition_out_span) 400.0
+set place(partition_out_buffer) sky130_fd_sc_hd__buf_8
+set place(partition_out_gap) 12.0
 set place(setup_margin) 0.0
 # Routed nets came out longer than placement's estimate, and 434 pins broke
 # the slew limit once extracted, so electrical repair keeps margins.
@@ -153,6 +158,10 @@ set cts(sink_slew) 0.20
 set cts(wire_delay) 0.0008
 set cts(sram_buffer_delay) 0.45
 set cts(balance_tolerance) 0.20
+# the ECO splits a clock leaf with more sinks than this, or more extracted
+# clock slew at ss (ns) than this
+set cts(eco_leaf_limit) 24
+set cts(eco_leaf_slew) 0.21
 # core_clk_out: its pin buffer stands this far inside the north edge, and its
 # two buffers take about this long at ss (ns)
 set cts(forward_inset) 8.0
@@ -176,7 +185,9 @@ set route(slew_wire_scale) 3.0
 set route(hold_margin) 0.08
 set route(antenna_margin) 30
 set route(antenna_rounds) 4
-set route(eco_margin) 10
+# the ECO repairs nets over this slew (ns) on extracted parasitics, short of
+# the SDC's 0.75 for the diodes that come after
+set route(eco_slew_list) 0.65
 set route(eco_setup_margin) 0.3
 set route(eco_threads) 8
 set route(end_iteration) 64
