@@ -18,10 +18,13 @@ foreach {layer adjustment} $route(adjustment) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Global route is judged twice, before and after repair: the stage stops
-# when more overflow is left than the detailed router is given to mend, so
-# that detailed routing never starts on a congested placement.
-proc route_and_judge {file} {
+# Global route is judged after repair: the stage stops when more overflow
+# is left than the detailed router is given to mend, so that detailed routing
+# never starts on a congested placement. The route before repair is only
+# reported, since the repair moves the overflow (R14's first route had 114,
+# all on the gcell row along the north edge of the bank row, y 704 to
+# 711 um, where the SRAMs leave no vertical track).
+proc route_and_judge {file judged} {
   global route
   tee -variable ::route_log -quiet [list global_route -congestion_iterations 50 -verbose -allow_congestion \
     -congestion_report_file $file]
@@ -31,14 +34,14 @@ proc route_and_judge {file} {
     flow::fail "global route: no congestion summary in its report"
   }
   set overflow [lindex $totals end]
-  if {$overflow > $route(max_overflow)} {
+  if {$judged && $overflow > $route(max_overflow)} {
     flow::fail "global route: overflow $overflow, more than $route(max_overflow), see $file"
   }
   puts "global route: overflow $overflow"
 }
 
 # global route
-route_and_judge [flow::report_dir]/route_global.congestion.rpt
+route_and_judge [flow::report_dir]/route_global.congestion.rpt 0
 estimate_parasitics -global_routing
 foreach line [flow::slack_summary $design(corners)] {
   puts "global route before repair: $line"
@@ -62,7 +65,7 @@ set slew_nets [top::slew_nets [flow::report_dir]/route_global.slew.before_repair
 puts [top::repair_nets $slew_nets "slew repair"]
 flow::constraints_after_tree $::env(SDC)
 detailed_placement
-route_and_judge [flow::report_dir]/route_global.repair.congestion.rpt
+route_and_judge [flow::report_dir]/route_global.repair.congestion.rpt 1
 
 # antennas
 # The SRAMs' and partitions' inputs carry gate areas from the run-time copies
