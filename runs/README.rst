@@ -149,10 +149,20 @@ clock tree uses ideal clocks.
      - lvs, drc, routing and antenna clean (partition)
      - 356,620 um2 of cells in the partition
      - 5ccffb7 (partition), 0a4899a (top)
+   * - R14
+     - both
+     - partition port buffers at their pins and configuration hold budget, GDS and sign-off (SIGNOFF PASS); top ECO leaf splitting and slew repair on the scaled estimate, top through global route into the ECO
+     - +0.439 (partition) at sign-off
+     - 0 at sign-off (partition)
+     - +0.076 (partition) at sign-off
+     - top 114 before repair, 76 after
+     - lvs, drc, routing and antenna clean (partition)
+     - 356,770 um2 of cells in the partition
+     - 9c18bb9 (partition), 9631d65 (top)
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit f113b08, the last commit that changes
-``rtl/``. Runs R06 to R13 were made on it. Later RTL changes need a reason
+``rtl/``. Runs R06 to R14 were made on it. Later RTL changes need a reason
 from a report, a review or a failing test.

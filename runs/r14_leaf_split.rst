@@ -1,0 +1,139 @@
+R14 Partition port buffers, ECO leaf splitting and slew repair on a scaled estimate
+==================================================================================
+
+R13's top signed off with two checks open and one project check over, each
+with a cause that R13's reports named. R14 fixes those causes at both levels
+and builds both again. Every build ran with ``NUM_CORES=4`` (eight threads in
+the routers, as the settings pin).
+
+Causes in R13
+-------------
+
+``electrical`` at the top listed 180 pins over 0.75 ns at ss, on 21 nets.
+Four were the partitions' ``in_ready`` nets, 10 to 55 um long at the top
+but with 0.94 ns of slew. The partition's timing view gave ``in_ready`` a
+pin capacitance of 0.115 pF, because the placer had left its port buffer
+690 um from the pin inside the partition, and the view lumps that wire on
+the pin. The others were nets that the ECO's ``repair_design`` called
+repaired (65 in each pass) but timed without wire for the buffers it added,
+and nets that antenna diodes loaded after the repair (22 to 54 diodes on the
+worst, ``u_bank0`` ``din0`` at 1.08 ns).
+
+``clocks`` listed 348 register clock pins over 150 ps at tt. The ECO moved
+each register whose extracted clock slew at ss was over 0.23 ns to the
+nearest other leaf, which emptied slow leaves and overloaded their
+neighbours:
+
+.. list-table::
+   :header-rows: 1
+
+   * - leaf buffer (R13 final)
+     - registers
+     - clock slew at tt (ns)
+   * - ``eco2_sink_leaf_5``
+     - 63
+     - 0.251
+   * - ``far_sink_leaf_8``
+     - 60
+     - 0.237
+   * - ``region_17_core_clock_2`` (16 clock gates)
+     - 16
+     - 0.218
+   * - ``clkbuf_leaf_13_region_15_core_clock``
+     - 47
+     - 0.196
+
+``port_budgets`` had two rows over, the hold of the configuration inputs at
+ff: ``rst_n`` of ``u_head0`` at -0.026 ns and ``cfg_step_limit[8]`` of
+``u_head1`` at -0.047 ns against a budget of 0.0.
+
+Fixes
+-----
+
+* Partition placement moves every port buffer beside its pin before repair
+  (commit 9c18bb9). The view's ``in_ready`` pin capacitance fell from
+  0.1151 to 0.0007 pF.
+* The partition holds ``rst_n`` and the configuration inputs 0.15 ns before
+  its mean clock, R13's -0.047 ns and 0.1 ns for the top's tree moving from
+  run to run.
+* The top's ECO moves no register. A leaf with more than 24 sinks or more
+  than 0.21 ns of extracted clock slew at ss gets a twin on its input that
+  takes the farther half, as the partition's ECO has done since R13c (the
+  procedure is now shared, and the partition's ECO split the same 57 leaves
+  on R13c's database in a trial). A region buffer driving clock gates is
+  split on slew alone.
+* Each ECO pass lists the nets over 0.65 ns on extracted parasitics and
+  repairs them one by one on placement's estimate with the wire capacitance
+  scaled by 3, the repair that global route has used since R13.
+* Top placement puts a ``buf_8`` just outside each partition output pin whose
+  net spans more than 400 um (8 nets in R14).
+* Global route is judged only after repair (commit 9631d65). R14's first
+  route had an overflow of 114 against the limit of 100, all on the gcell
+  row along the bank row's north edge (y 704 to 711 um, capacity 0); after
+  the slew repair it had 76.
+
+Partition
+---------
+
+The partition was built again from floorplan to views by ``make head`` on the
+flow of commit 9c18bb9 and signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R13c (5ccffb7)
+     - R14 (9c18bb9)
+   * - sign-off
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks, ``record`` within 2% without renewal
+   * - setup / hold at sign-off (ns)
+     - +0.419 / +0.069
+     - +0.439 / +0.076
+   * - power at the workload (mW)
+     - 35.469
+     - 35.478
+   * - flow's final report, ss setup / ff hold (ns)
+     -
+     - +0.443 / +0.078
+   * - ECO leaf twins
+     - 57
+     - 57
+   * - scan shift on the final netlist
+     - 2 chains pass
+     - 2 chains of 2,777 and 2,778 flops pass
+
+The sign-off summary is in ``runs/signoff/head_raster_func_shift.txt``.
+
+Top
+---
+
+The top was built again from floorplan on R14's partition views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage figure
+     - R13 (0a4899a, 454e2af)
+     - R14 (9631d65)
+   * - insertion / skew at the tree stage (ns)
+     - 5.400 / 0.582
+     - 5.384 / 0.751
+   * - partition pins at the tree stage (ns)
+     - 2.812 to 2.950
+     - 2.813 to 2.950
+   * - top registers at the tree stage (ns)
+     - 4.818 to 5.215
+     - 4.633 to 5.216
+   * - global-route overflow before / after repair
+     - 66 / 98
+     - 114 / 76
+   * - slew pins over at global route, after repair
+     - 23
+     - 7
+   * - ECO pass 1: nets repaired, clock buffers split
+     - 65 nets (``repair_design``), 449 registers moved in both passes
+     - 71 nets, 59 split
+
+The tree stage's skew grew because the readers of ``u_line0``'s port 0 now
+start at 4.633 ns (R13: 4.819 ns), 0.244 ns ahead of that port's clock.
