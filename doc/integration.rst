@@ -200,18 +200,48 @@ supply pins. It is split as 0.5% inside a partition and 1.5% in the top's
 grid, and ``VDDA`` is held to 1.5%. The drop in the chip's grid up to our pins
 is outside this budget.
 
-.. list-table:: Power (estimate, no power run yet)
+.. list-table:: Static IR drop at sign-off, with the workload's activity
    :header-rows: 1
 
-   * - supply
-     - power
-     - current at 1.8 V
+   * - rail
+     - top grid (R13)
+     - inside a partition (R14)
+     - sum
+     - limit of the sum
    * - ``VPWR``
-     - about 96 mW (partitions 48, SRAMs 40, top logic 8)
-     - about 53 mA
+     - 0.433% (7.79 mV, at ``u_bank2``)
+     - 0.011%
+     - 0.444%
+     - 2%
+   * - ``VGND``
+     - 0.403% (7.25 mV, at ``u_bank0``)
+     - 0.006%
+     - 0.409%
+     - 2%
    * - ``VDDA``
-     - 4 mW
-     - 2.2 mA
+     - 0.094% (1.69 mV, at the PLL)
+     -
+     - 0.094%
+     - 2%
+
+.. list-table:: Power at the workload, tt corner, from sign-off
+   :header-rows: 1
+
+   * - part
+     - power
+     - run
+   * - whole block, ``VPWR`` and ``VDDA``
+     - 245.7 mW (about 137 mA at 1.8 V)
+     - R13
+   * - one ``head_raster``
+     - 35.48 mW
+     - R14
+   * - SRAMs and PLL, as their views state
+     - about 77 mW
+     - R13
+   * - the top's own logic and clock tree
+     - about 27 mW
+     - R13
 
 Test
 ----
@@ -241,26 +271,121 @@ shifts every chain, including flops behind clock gates.
 No chain crosses clocks. The chain lengths and order come from scan insertion
 and are reported with the netlists.
 
+Partition budgets
+-----------------
+
+Each ``head_raster`` port group has a budget in the partition's SDC, counted
+from the partition's mean register clock. The top-side figure is the
+latest arrival (setup, ss) or the earliest (hold, ff) that the routed top
+gives the group, and the partition-side figure is the group's worst slack
+inside the partition. Both come from ``make top-port-budgets`` on run R13
+(partition R13c). R14 moved the configuration inputs' hold budget from 0.0
+to -0.15 ns, and R14's partition meets it.
+
+.. list-table:: head_raster port budgets (ns)
+   :header-rows: 1
+
+   * - group
+     - check
+     - budget
+     - top side, worst of four
+     - margin
+     - inside slack
+   * - ``in_*`` in
+     - setup / hold
+     - 8.3 / -0.25
+     - 6.471 / -0.130
+     - 1.829 / 0.120
+     - 1.552 / 0.231
+   * - ``in_ready`` out
+     - setup / hold
+     - 8.3 / 0.0
+     - 7.985 / -0.339
+     - 0.315 / 0.339
+     - 2.955 / 0.357
+   * - ``lb_rdata`` in
+     - setup / hold
+     - 6.667 / -0.1
+     - 3.042 / -0.029
+     - 3.625 / 0.071
+     - 3.958 / 0.152
+   * - ``lb_*`` out
+     - setup / hold
+     - 6.667 / 0.3
+     - 2.875 / -0.064
+     - 3.791 / 0.364
+     - 3.718 / 0.318
+   * - ``cell_ready`` in
+     - setup / hold
+     - 6.667 / -0.1
+     - 2.764 / 0.132
+     - 3.902 / 0.232
+     - 3.945 / 0.242
+   * - ``cell_*`` out
+     - setup / hold
+     - 9.9 / 0.3
+     - 9.575 / -0.009
+     - 0.325 / 0.309
+     - 0.466 / 0.307
+   * - ``band_*`` in
+     - setup / hold
+     - 6.667 / -0.1
+     - 4.731 / 0.121
+     - 1.935 / 0.221
+     - 3.887 / 0.171
+   * - ``low_row*`` out
+     - setup / hold
+     - 6.667 / 0.3
+     - 3.343 / 0.035
+     - 3.323 / 0.265
+     - 3.759 / 0.341
+   * - ``rst_n``, ``cfg_*`` in
+     - setup / hold
+     - 7.0 / 0.0 (R14: -0.15)
+     - 4.476 / -0.047
+     - 2.524 / -0.047
+     - 3.509 / 0.109
+   * - ``evt_*`` out
+     - setup / hold
+     - 9.9 / 0.3
+     - 8.990 / -0.265
+     - 0.910 / 0.565
+     - 0.778 / 0.315
+   * - ``scan_in`` in
+     - setup / hold
+     - 10.0 / 0.0
+     - 9.641 / 0.344
+     - 0.359 / 0.344
+     - 1.341 / 0.151
+   * - ``scan_out`` out
+     - setup / hold
+     - 6.667 / 0.3
+     - 2.620 / -0.139
+     - 4.046 / 0.439
+     - 3.839 / 0.197
+
 Not done yet
 ------------
 
 Both levels are routed to GDS and every hand-off view above is built by
-make. The partition signs off (run R06). The top does not yet: its latest
-sign-off run (R10) leaves these items open, each listed in
+make. The partition signs off (run R14). The top does not yet: its latest
+sign-off run (R13) leaves these items open, each listed in
 ``signoff/pending`` with its figure.
 
-* Slew on about 150 long top nets (217 pins at ss over 0.75 ns, 2 at tt).
-* Clock pin slew over 150 ps at tt on 4 of 2,996 top register pins.
-* Insertion delay up to 5.86 ns at ss against 5.5 ns, and skew of 1.41 ns
+* Slew over 0.75 ns at ss on 180 pins of 21 top nets.
+* Clock pin slew over 150 ps at tt on 348 of 2,996 top register pins.
+* Insertion delay up to 5.548 ns at ss against 5.5 ns, and skew of 0.985 ns
   across both levels against 0.8 ns. A block that shares the core clock
   over a synchronous interface must allow for this until it is closed.
-* Flat timing across both levels misses setup by 0.22 ns on the row output
-  registers, because it counts their port budget from the mean clock over
-  both levels rather than the top's.
+* The hold of the configuration inputs at ff, 0.047 ns short of its budget
+  at the top; R14's partition takes 0.15 ns of it.
+
+Run R14 changes the flow against the first three and has no signed-off top
+yet.
 
 Further caveats:
 
-* The partition is 2.5 times its planned size, and the outline is
+* The partition is 2.5 times its first estimated size, and the outline is
   3,365.2 x 2,692.2 um instead of the plan's 2.70 x 2.16 mm (run R04).
 * SRAM timing rests on the typical view with derates (estimates), and the
   power figures of the SRAMs and the PLL are what their views state.
