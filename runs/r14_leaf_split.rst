@@ -104,6 +104,8 @@ flow of commit 9c18bb9 and signed off.
      - 2 chains of 2,777 and 2,778 flops pass
 
 The sign-off summary is in ``runs/signoff/head_raster_func_shift.txt``.
+``runs/images/head_raster_final.png`` shows R14's final partition, its
+cells coloured by unit (``make``'s picture script on ``final.odb``).
 
 Top
 ---
