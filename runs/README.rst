@@ -151,7 +151,7 @@ clock tree uses ideal clocks.
      - 5ccffb7 (partition), 0a4899a (top)
    * - R14
      - both
-     - partition port buffers at their pins and configuration hold budget, GDS and sign-off (SIGNOFF PASS); top ECO leaf splitting and slew repair on the scaled estimate, top through global route into the ECO
+     - partition port buffers at their pins and configuration hold budget, GDS and sign-off (SIGNOFF PASS); top ECO leaf splitting and slew repair on the scaled estimate; top through global route, its ECO left 122 to 223 shorts (not converged)
      - +0.439 (partition) at sign-off
      - 0 at sign-off (partition)
      - +0.076 (partition) at sign-off

@@ -139,3 +139,37 @@ The top was built again from floorplan on R14's partition views.
 
 The tree stage's skew grew because the readers of ``u_line0``'s port 0 now
 start at 4.633 ns (R13: 4.819 ns), 0.244 ns ahead of that port's clock.
+
+ECO outcome
+-----------
+
+The ECO's detailed routing no longer converges. Each pass destroys the
+signal wires and routes the whole top again, which took about 12 minutes a
+pass in R13 and ended clean. In R14, pass 1's route ran to its limit of 64
+iterations and left 39 shorts, which its four antenna rounds kept. Pass 1
+left hold at -1.184 ns at ss (``u_bank3.u_macro/din0[1]``), which pass 2
+repaired with 102 hold buffers, and pass 2's route ended with 122 shorts.
+Each antenna round of pass 2 then added about 33:
+
+.. list-table::
+   :header-rows: 1
+
+   * - detailed route
+     - violations left (shorts, 2 spacing)
+   * - pass 1, and after each of its antenna rounds
+     - 39
+   * - pass 2
+     - 122
+   * - pass 2, antenna rounds 1, 2 and 3
+     - 157, 190, 223
+
+The shorts are spread over the core, most on met1 and met2 at x 800 to
+1,000 um, y 1,000 to 1,400 um (the line-buffer row) and on met5 at
+x 200 um and 1,800 um. The cause has not been found. What differs from R13
+is the 59 and 67 twin clock buffers (``clkbuf_16``) placed at the centre of
+their sinks and the slew repair's buffers, all legalized among routed
+cells, and the hold buffers of pass 2. The run was still in its last antenna
+round when this record was written, so R14 has no routed top, no top
+sign-off and none of the project's checks on an R14 top. The next step is
+to read where the first pass's 39 shorts sit against the new cells, and to
+route the ECO incrementally instead of from scratch.
