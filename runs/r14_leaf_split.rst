@@ -163,13 +163,20 @@ Each antenna round of pass 2 then added about 33:
    * - pass 2, antenna rounds 1, 2 and 3
      - 157, 190, 223
 
-The shorts are spread over the core, most on met1 and met2 at x 800 to
-1,000 um, y 1,000 to 1,400 um (the line-buffer row) and on met5 at
-x 200 um and 1,800 um. The cause has not been found. What differs from R13
-is the 59 and 67 twin clock buffers (``clkbuf_16``) placed at the centre of
-their sinks and the slew repair's buffers, all legalized among routed
-cells, and the hold buffers of pass 2. The run was still in its last antenna
-round when this record was written, so R14 has no routed top, no top
-sign-off and none of the project's checks on an R14 top. The next step is
-to read where the first pass's 39 shorts sit against the new cells, and to
-route the ECO incrementally instead of from scratch.
+Every short is on a clock net of the tree stage's levelling chains, against
+an SRAM's obstructions or the supply straps over it. All 39 of pass 1 are on
+one net, ``region_17_core_clock_1_A_delay_1_2_net15782``, against
+``u_line1.u_macro``. After pass 2's third antenna round the nets are
+``region_12_core_clock_1_A_delay_1_2_net15772`` (73 shorts),
+``register_clock_delay_net_015827`` (65), two more region delay nets (25
+each) and ``region_5_core_clock_3_net`` (13), against ``u_line1`` (108),
+``u_bank0`` (47), ``u_line0`` and ``u_line2``. So the levelling chains of
+R14's tree have stages whose nets must cross a line or bank SRAM, where only
+met5 is free, and clock nets keep off the lower layers. R13's tree did not,
+and the ECO's full re-route of every pass gives the router the same nets
+again. The run was still in its last antenna round when this record was
+written, so R14 has no routed top, no top sign-off and none of the
+project's checks on an R14 top. The next step is to keep the levelling
+chains' stages on one side of each SRAM at the tree stage (the chains are
+placed along paths that do not yet avoid the SRAMs between their stages),
+and to check the tree stage's clock nets for SRAM crossings before routing.
