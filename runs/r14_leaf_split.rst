@@ -170,13 +170,16 @@ one net, ``region_17_core_clock_1_A_delay_1_2_net15782``, against
 ``region_12_core_clock_1_A_delay_1_2_net15772`` (73 shorts),
 ``register_clock_delay_net_015827`` (65), two more region delay nets (25
 each) and ``region_5_core_clock_3_net`` (13), against ``u_line1`` (108),
-``u_bank0`` (47), ``u_line0`` and ``u_line2``. So the levelling chains of
-R14's tree have stages whose nets must cross a line or bank SRAM, where only
-met5 is free, and clock nets keep off the lower layers. R13's tree did not,
-and the ECO's full re-route of every pass gives the router the same nets
-again. The run was still in its last antenna round when this record was
-written, so R14 has no routed top, no top sign-off and none of the
-project's checks on an R14 top. The next step is to keep the levelling
-chains' stages on one side of each SRAM at the tree stage (the chains are
-placed along paths that do not yet avoid the SRAMs between their stages),
-and to check the tree stage's clock nets for SRAM crossings before routing.
+``u_bank0`` (47), ``u_line0`` and ``u_line2``. The short of pass 1 sits at
+(1,068.7, 1,062.5) um, inside ``u_line1``, where the tree stage had no cell
+of that net (its two cells stand at 673 and 678 um). The only new cell that
+the ECO puts on that net is the twin of ``region_17_core_clock_1``, which it
+placed at the centre of its sinks, inside ``u_line1`` when they stand round
+it. We take it that legalization left the twin there; the ECO's database was
+not yet written, so the twin's place was not read. The ECO now moves each twin to the
+nearest point clear of the macros, as the tree stage does for its own
+buffers (tried on R14's tree-stage database with
+a twin put inside ``u_line1``, which moved to x 869.2 um, but not yet run
+in a full ECO). The run was still in its last antenna round when this
+record was written, so R14 has no routed top, no top sign-off and none of
+the project's checks on an R14 top.

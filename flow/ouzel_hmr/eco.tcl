@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/../lib/eco.tcl
 source $flow_dir/../lib/clock.tcl
+source $flow_dir/clock.tcl
 source $flow_dir/repair.tcl
 set_propagated_clock [all_clocks]
 set out $::env(OUT_DIR)
@@ -76,6 +77,18 @@ proc eco_pass {pass} {
     $cts(eco_leaf_limit) $cts(eco_leaf_slew) split$pass]
   incr twins [flow::split_leaves region_* 1000000 $cts(eco_leaf_slew) split$pass]
   puts "eco pass $pass: $twins clock buffers split"
+
+  # A twin stands at the centre of its sinks, which lies inside an SRAM when
+  # they stand round it: in R14 the twin of region_17_core_clock_1 was left
+  # inside u_line1, and its input net made every short of the first pass.
+  # So each twin moves to the nearest point clear of the macros.
+  set boxes [clock::keepout_boxes $cts(keepout_margin)]
+  foreach inst [$block getInsts] {
+    if {[string match *_split$pass [$inst getName]]} {
+      lassign [flow::centre $inst] x y
+      clock::place_buffer $inst {*}[clock::clear_point $boxes $x $y]
+    }
+  }
 
   # setup and hold
   # Setup is repaired to a margin, since R08 ended 0.22 ns short on paths

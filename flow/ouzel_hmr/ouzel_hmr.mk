@@ -56,7 +56,7 @@ TOP_ROUTE_GLOBAL_INPUTS := $(TOP)/stamps/cts $(TOP_FLOW)/route_global.tcl $(TOP_
 	$(TOP_LIB) $(TOP_SDC)
 TOP_ROUTE_INPUTS := $(TOP)/stamps/route_global $(TOP_FLOW)/route.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_SDC)
 PLL_GDS ?= ip/ouzel_pll/ouzel_pll.gds
-TOP_ECO_INPUTS := $(TOP)/stamps/route $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/repair.tcl flow/lib/clock.tcl flow/lib/eco.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_SDC)
+TOP_ECO_INPUTS := $(TOP)/stamps/route $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/repair.tcl flow/lib/clock.tcl flow/lib/eco.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_SDC)
 TOP_ANTENNA_INPUTS := $(TOP)/stamps/eco $(TOP_FLOW)/antenna.tcl flow/lib/eco.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_SDC)
 TOP_FINISH_INPUTS := $(TOP)/stamps/antenna $(TOP_FLOW)/finish.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_SDC) \
 	$(wildcard $(PARTITION_GDS) $(PLL_GDS))

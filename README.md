@@ -20,8 +20,8 @@ over 150 ps at tt) stand open in `signoff/pending`. The flow at this commit
 removes the causes that R13's reports named (run R14): the partition's
 `in_ready` pin capacitance, the ECO's register moves onto overloaded clock
 leaves, and the ECO's slew repair timed without wire. R14's top has no
-routed result: its ECO left 223 shorts on clock levelling nets that cross
-SRAMs. So the design as a whole is not signed off.
+routed result: its ECO left 223 shorts round clock buffers that it had
+placed inside SRAMs. So the design as a whole is not signed off.
 The picture shows the routed top of run R13: the four partitions along the
 north edge, the line-buffer SRAMs under them, the four bank SRAMs along the
 south edge and the PLL in the south-west corner.
@@ -92,9 +92,9 @@ runs R12, R13 and R14 in `runs/` give the causes and attempts):
   on the scaled wire estimate. R14's top passed the tree stage (5.384 ns,
   skew 0.751 ns) and global route (overflow 76 after repair), but the
   ECO's detailed routing no longer converges (122 shorts after its second
-  pass, 223 after three antenna rounds; R13 ended clean), all on clock
-  levelling nets of the tree stage that cross the line and bank SRAMs, so it
-  has no routed result.
+  pass, 223 after three antenna rounds; R13 ended clean), on the input nets
+  of clock twins that the ECO left inside the SRAMs, so it has no routed
+  result. The ECO now moves each twin clear of the macros (not yet run).
 * Clock insertion delay and skew over both levels: R12 5.888 / 1.412 ns,
   R13 5.548 / 0.985 ns against 5.5 / 0.8 ns. The partition pins are reached
   within 0.14 ns at the tree stage but 0.30 ns apart once routed (R13), and
