@@ -26,6 +26,31 @@ define_process_corner -ext_model_index 0 X
 file mkdir $out/eco
 set_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__buf_2}
 
+# Region buffers (trunk stages and their last stages) whose output drives
+# no buffer or delay cell, that is, only clock gates, registers or macros
+proc top::region_leaves {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match region_* [$inst getName]] || [$inst findITerm X] eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A"} {
+        incr buffers
+      }
+    }
+    if {$buffers == 0} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
 proc eco_pass {pass} {
   global design route pdn out block cts
 
@@ -73,18 +98,37 @@ proc eco_pass {pass} {
   # input, which takes the half of its sinks farther from it; a region
   # buffer driving clock gates is split on slew alone. ss reads about 1.6
   # times tt on these pins, so 0.21 ns at ss is about 130 ps at tt.
+  #
+  # Only a region buffer that drives no other buffer is split. In R14 and in
+  # R15's first ECO the split cascaded up the trunks: the twin of a chain's
+  # last stage joined the stage before it, which then had two sinks and was
+  # split in turn, and its twin, placed at those sinks' centre up to 2.6 mm
+  # away, hung a long wire on the short net between a levelling delay and
+  # its trunk stage. Those nets crossed the line-buffer SRAMs and carried the
+  # shorts that kept detailed routing from converging (R14's 39 were all on
+  # region_17_core_clock_1_A_delay_1_2_net15782, the input of
+  # region_17_core_clock_1, whose twin stood at 1,078 / 1,778 um).
+  set region_leaves [top::region_leaves]
   set twins [flow::split_leaves {clkbuf_leaf_* far_sink_leaf_* repair_sink_leaf_*} \
     $cts(eco_leaf_limit) $cts(eco_leaf_slew) split$pass]
-  incr twins [flow::split_leaves region_* 1000000 $cts(eco_leaf_slew) split$pass]
-  puts "eco pass $pass: $twins clock buffers split"
+  incr twins [flow::split_leaves $region_leaves 1000000 $cts(eco_leaf_slew) split$pass]
+  puts "eco pass $pass: $twins clock buffers split, of them [llength $region_leaves] region buffers driving no buffer"
 
-  # A twin stands at the centre of its sinks, which lies inside an SRAM when
-  # they stand round it: in R14 the twin of region_17_core_clock_1 was left
-  # inside u_line1, and its input net made every short of the first pass.
-  # So each twin moves to the nearest point clear of the macros.
+  # A leaf's twin stands at the centre of its sinks, which can lie inside an
+  # SRAM when they stand round it, so it moves to the nearest point clear of
+  # the macros. A region buffer's twin stands beside the buffer: its sinks
+  # (clock gates) spread along a whole row, and at their centre the twin's
+  # input net would run back along the trunk.
   set boxes [clock::keepout_boxes $cts(keepout_margin)]
   foreach inst [$block getInsts] {
-    if {[string match *_split$pass [$inst getName]]} {
+    set name [$inst getName]
+    if {![string match *_split$pass $name]} {
+      continue
+    }
+    set original [$block findInst [string range $name 0 end-[string length _split$pass]]]
+    if {[lsearch -exact $region_leaves [$original getName]] >= 0} {
+      clock::place_buffer $inst {*}[flow::centre $original]
+    } else {
       lassign [flow::centre $inst] x y
       clock::place_buffer $inst {*}[clock::clear_point $boxes $x $y]
     }
