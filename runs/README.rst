@@ -159,10 +159,20 @@ clock tree uses ideal clocks.
      - lvs, drc, routing and antenna clean (partition)
      - 356,770 um2 of cells in the partition
      - 9c18bb9 (partition), 9631d65 (top)
+   * - R15
+     - both
+     - both levels rebuilt from synthesis (partition as R14, SIGNOFF PASS); top ECO splits only region buffers that drive no buffer, routes clean; top to GDS and sign-off (FAIL: 28 checks pass, ``clocks`` only on a stale pending row, ``record`` on excepted endpoints, ``electrical`` open on 3 nets)
+     - +0.435 (top), +0.439 (partition) at sign-off
+     - 0 at sign-off
+     - +0.075 (top), +0.076 (partition) at sign-off
+     - top 114 before repair, 76 after
+     - lvs, drc, routing and antenna clean (both)
+     - 222,248 um2 of the top's own cells, 356,766 um2 in the partition
+     - 9c18bb9 (partition), 1c3cb00 (top)
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit f113b08, the last commit that changes
-``rtl/``. Runs R06 to R14 were made on it. Later RTL changes need a reason
+``rtl/``. Runs R06 to R15 were made on it. Later RTL changes need a reason
 from a report, a review or a failing test.

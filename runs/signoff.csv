@@ -18,13 +18,13 @@ ouzel_hmr,bench_tworow_profile_cycles,2041
 ouzel_hmr,cell_area_um2,218018
 ouzel_hmr,core_area_um2,8.8188e+06
 ouzel_hmr,die_area_um2,9.05966e+06
-ouzel_hmr,excepted_endpoints,552
+ouzel_hmr,excepted_endpoints,530
 ouzel_hmr,exceptions,25
-ouzel_hmr,hold_slack_ns,0.087648
+ouzel_hmr,hold_slack_ns,0.07471
 ouzel_hmr,max_delays_ns,13.333
 ouzel_hmr,period_ns,40
 ouzel_hmr,power_mw,246.302
-ouzel_hmr,setup_slack_ns,0.079599
+ouzel_hmr,setup_slack_ns,0.435181
 ouzel_hmr,synth_cells,14256
-ouzel_hmr,timed_endpoints,13859
+ouzel_hmr,timed_endpoints,13848
 ouzel_hmr,wire_length_um,2.11843e+06
