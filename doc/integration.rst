@@ -204,8 +204,8 @@ is outside this budget.
    :header-rows: 1
 
    * - rail
-     - top grid (R13)
-     - inside a partition (R14)
+     - top grid (R15)
+     - inside a partition (R15, as R14)
      - sum
      - limit of the sum
    * - ``VPWR``
@@ -219,9 +219,9 @@ is outside this budget.
      - 0.409%
      - 2%
    * - ``VDDA``
-     - 0.094% (1.69 mV, at the PLL)
+     - 0.093% (1.68 mV, at the PLL)
      -
-     - 0.094%
+     - 0.093%
      - 2%
 
 .. list-table:: Power at the workload, tt corner, from sign-off
@@ -231,11 +231,11 @@ is outside this budget.
      - power
      - run
    * - whole block, ``VPWR`` and ``VDDA``
-     - 245.7 mW (about 137 mA at 1.8 V)
-     - R13
+     - 246.7 mW (about 137 mA at 1.8 V)
+     - R15
    * - one ``head_raster``
      - 35.48 mW
-     - R14
+     - R15
    * - SRAMs and PLL, as their views state
      - about 77 mW
      - R13
@@ -277,10 +277,13 @@ Partition budgets
 Each ``head_raster`` port group has a budget in the partition's SDC, counted
 from the partition's mean register clock. The top-side figure is the
 latest arrival (setup, ss) or the earliest (hold, ff) that the routed top
-gives the group, and the partition-side figure is the group's worst slack
-inside the partition. Both come from ``make top-port-budgets`` on run R13
-(partition R13c). R14 moved the configuration inputs' hold budget from 0.0
-to -0.15 ns, and R14's partition meets it.
+gives the group, from the partition instance with the least margin, and the
+partition-side figure is the group's worst slack inside the partition. Both
+come from ``make top-port-budgets`` on run R15 (top flow 1c3cb00, partition
+flow 9c18bb9). One row misses: the setup of ``scan_in`` into ``u_head2``,
+whose top wire from ``scan_in[4]`` crosses the die through 17 buffers.
+The configuration inputs' hold budget is -0.15 ns since R14 (R13's top gave
+them -0.047 ns against 0.0).
 
 .. list-table:: head_raster port budgets (ns)
    :header-rows: 1
@@ -294,94 +297,93 @@ to -0.15 ns, and R14's partition meets it.
    * - ``in_*`` in
      - setup / hold
      - 8.3 / -0.25
-     - 6.471 / -0.130
-     - 1.829 / 0.120
-     - 1.552 / 0.231
+     - 6.635 / -0.032
+     - 1.665 / 0.218
+     - 1.584 / 0.217
    * - ``in_ready`` out
      - setup / hold
-     - 8.3 / 0.0
-     - 7.985 / -0.339
-     - 0.315 / 0.339
-     - 2.955 / 0.357
+     - 8.3 / 0
+     - 7.602 / -0.164
+     - 0.698 / 0.164
+     - 3.096 / 0.401
    * - ``lb_rdata`` in
      - setup / hold
      - 6.667 / -0.1
-     - 3.042 / -0.029
-     - 3.625 / 0.071
-     - 3.958 / 0.152
+     - 2.761 / -0.037
+     - 3.906 / 0.063
+     - 4.044 / 0.160
    * - ``lb_*`` out
      - setup / hold
      - 6.667 / 0.3
-     - 2.875 / -0.064
-     - 3.791 / 0.364
-     - 3.718 / 0.318
+     - 2.812 / -0.136
+     - 3.854 / 0.436
+     - 3.626 / 0.319
    * - ``cell_ready`` in
      - setup / hold
      - 6.667 / -0.1
-     - 2.764 / 0.132
-     - 3.902 / 0.232
-     - 3.945 / 0.242
+     - 2.617 / 0.136
+     - 4.050 / 0.236
+     - 3.936 / 0.246
    * - ``cell_*`` out
      - setup / hold
      - 9.9 / 0.3
-     - 9.575 / -0.009
-     - 0.325 / 0.309
-     - 0.466 / 0.307
+     - 9.444 / -0.049
+     - 0.456 / 0.349
+     - 0.521 / 0.311
    * - ``band_*`` in
      - setup / hold
      - 6.667 / -0.1
-     - 4.731 / 0.121
-     - 1.935 / 0.221
-     - 3.887 / 0.171
+     - 4.728 / 0.043
+     - 1.939 / 0.143
+     - 3.881 / 0.172
    * - ``low_row*`` out
      - setup / hold
      - 6.667 / 0.3
-     - 3.343 / 0.035
-     - 3.323 / 0.265
-     - 3.759 / 0.341
+     - 3.482 / 0.031
+     - 3.185 / 0.269
+     - 3.742 / 0.348
    * - ``rst_n``, ``cfg_*`` in
      - setup / hold
-     - 7.0 / 0.0 (R14: -0.15)
-     - 4.476 / -0.047
-     - 2.524 / -0.047
-     - 3.509 / 0.109
+     - 7 / -0.15
+     - 5.418 / -0.068
+     - 1.582 / 0.082
+     - 3.335 / 0.121
    * - ``evt_*`` out
      - setup / hold
      - 9.9 / 0.3
-     - 8.990 / -0.265
-     - 0.910 / 0.565
-     - 0.778 / 0.315
+     - 9.555 / -0.425
+     - 0.345 / 0.725
+     - 0.678 / 0.315
    * - ``scan_in`` in
      - setup / hold
-     - 10.0 / 0.0
-     - 9.641 / 0.344
-     - 0.359 / 0.344
-     - 1.341 / 0.151
+     - 10 / 0
+     - 10.246 / 0.359
+     - -0.246 / 0.359
+     - 1.386 / 0.150
    * - ``scan_out`` out
      - setup / hold
      - 6.667 / 0.3
-     - 2.620 / -0.139
-     - 4.046 / 0.439
-     - 3.839 / 0.197
+     - 2.209 / -0.061
+     - 4.458 / 0.361
+     - 3.831 / 0.197
 
 Not done yet
 ------------
 
 Both levels are routed to GDS and every hand-off view above is built by
-make. The partition signs off (run R14). The top does not yet: its latest
-sign-off run (R13) leaves these items open, each listed in
+make. The partition signs off (run R15, as R14). The top does not yet: its
+latest sign-off run (R15) leaves these items open, each listed in
 ``signoff/pending`` with its figure.
 
-* Slew over 0.75 ns at ss on 180 pins of 21 top nets.
-* Clock pin slew over 150 ps at tt on 348 of 2,996 top register pins.
-* Insertion delay up to 5.548 ns at ss against 5.5 ns, and skew of 0.985 ns
-  across both levels against 0.8 ns. A block that shares the core clock
-  over a synchronous interface must allow for this until it is closed.
-* The hold of the configuration inputs at ff, 0.047 ns short of its budget
-  at the top; R14's partition takes 0.15 ns of it.
-
-Run R14 changes the flow against the first three and has no signed-off top
-yet.
+* Slew over 0.75 ns at ss on 154 pins of 3 top nets: the ``lb_rdata[6]``
+  nets into ``u_head2`` and ``u_head0`` and the clock net
+  ``region_15_core_clock``.
+* Skew of 0.985 ns across both levels against 0.8 ns; insertion delay is
+  4.500 to 5.485 ns at ss, within the 5.5 ns limit. A block that shares the
+  core clock over a synchronous interface must allow for the skew until it
+  is closed.
+* The setup of ``u_head2``'s ``scan_in`` at the top, 0.246 ns over its
+  10.0 ns budget; flat timing of the shift mode passes with +6.299 ns.
 
 Further caveats:
 
