@@ -188,3 +188,24 @@ Record
 R15 is the first top whose clock pins pass and whose insertion delay
 meets its limit. ``electrical`` on three nets, the skew and one port
 budget row stay open, each in ``signoff/pending``.
+
+Slew stage, tried after sign-off
+--------------------------------
+
+``make top-slew-trial`` (``flow/ouzel_hmr/slew.tcl``) was written against
+``electrical`` and run on R15's ``6_3_antenna.odb``, beside the chain (the
+finish stage does not read its output). Its first session extracts and
+lists the pins over 0.75 ns: 154 on 3 nets, as sign-off found. The second
+gave ``region_15_core_clock_4`` a twin beside it, listed 15 signal nets
+over 0.65 ns, took their 306 antenna diodes off, repaired them with 8
+buffers on the scaled estimate and routed the 39 touched nets again with
+0 violations. The first antenna round then found 6 nets over the ratio,
+and ``repair_antennas`` stopped with Signal 11 in
+``RepairAntennas::setDiodeLoc`` (``odb::dbInst::getBBox``), in two runs,
+with the incremental global route started before and after the diodes were
+taken off. Two faults found on the way are fixed in the script: extraction
+in the same session rewrote the routed wires, and the detailed router then
+stopped on 72 untouched nets (DRT-1010, non-orthogonal wires), so
+extraction runs in sessions of its own; and every routed cell is held from
+the start, since the repair's legalization must not move them. The stage
+has no result yet, and ``electrical`` stays open.

@@ -63,7 +63,7 @@ TOP_FINISH_INPUTS := $(TOP)/stamps/antenna $(TOP_FLOW)/finish.tcl $(TOP_SETTINGS
 
 .PHONY: top-synth top-slew-correlation top-slew-correlation-selftest top-views top-floorplan top-pdn top-place top-groute top-eco top-abstract top-image top-check-floorplan \
 	top-check-floorplan-selftest top-ci clean-top top-cts top-route-global top-route top-antenna top-finish top-image-route \
-	check-scan-top check-scan-top-selftest top-port-budgets top-port-budgets-selftest
+	check-scan-top check-scan-top-selftest top-port-budgets top-port-budgets-selftest top-slew-trial
 
 # The SRAM's typical view limits its input slew to 0.04 ns, which stops slew
 # repair at the slow corner. The run-time copy drops that limit, and the
@@ -215,6 +215,16 @@ top-antenna: top-eco
 	$(call top_stage,antenna,$(TOP)/6_3_antenna.odb,$(TOP_ANTENNA_INPUTS),\
 	  $(TOP_ENV) $(OPENROAD) $(TOP_FLOW)/antenna.tcl)
 	@grep -E '^antenna' $(TOP)/logs/antenna.log
+
+# Slew repair on the routed top, tried beside the chain: it reads
+# 6_3_antenna.odb and writes 6_4_slew.odb, which finish does not read yet.
+TOP_SLEW_INPUTS := $(TOP)/stamps/antenna $(TOP_FLOW)/slew.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/repair.tcl flow/lib/eco.tcl flow/lib/clock.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_SDC)
+top-slew-trial: top-antenna
+	$(call top_stage,slew,$(TOP)/6_4_slew.odb,$(TOP_SLEW_INPUTS),\
+	  $(TOP_ENV) STEP=extract SOURCE=6_3_antenna.odb $(OPENROAD) $(TOP_FLOW)/slew.tcl \
+	  && $(TOP_ENV) STEP=repair $(OPENROAD) $(TOP_FLOW)/slew.tcl \
+	  && $(TOP_ENV) STEP=extract SOURCE=6_4_slew.odb $(OPENROAD) $(TOP_FLOW)/slew.tcl)
+	@grep -E '^slew' $(TOP)/logs/slew.log
 
 top-finish: top-antenna
 	@test "$(PARTITION_GDS)" = none -o -f "$(PARTITION_GDS)" \

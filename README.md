@@ -81,8 +81,10 @@ runs R12 to R15 in `runs/` give the causes and attempts):
   R15, all on three nets: the `lb_rdata[6]` nets into `u_head2` and
   `u_head0`, loaded by antenna diodes, and `region_15_core_clock`, whose
   buffer drives its leaves and their ECO twins (R13: 180 pins on 21 nets).
-  A scripted ECO stage that buffers them on the routed top is the next
-  step; it is not written yet.
+  A scripted stage that takes their diodes off, buffers them and splits
+  the clock buffer on the routed top (`make top-slew-trial`) routes them
+  clean but stops with a crash in the antenna repair after it (run R15's
+  record), so it has no result yet and is not in the chain to finish.
 * Skew over both levels: 0.985 ns against 0.8 in R15 (R12 1.412, R13
   0.985, three tree designs). Insertion is now met (5.485 ns against 5.5),
   but the top's own earliest sinks (`u_regs.read_data_q[13]`, the
@@ -132,6 +134,7 @@ A step whose miss is listed in `signoff/pending` under its own key counts as ope
 | `make ci` | everything CI runs |
 | `make head-finish`, `make head-views` | partition to GDS, and its abstract and timing views |
 | `make top-finish`, `make top-abstract` | top to GDS on the partition's views, and its own views |
+| `make top-slew-trial` | slew repair of the routed top beside the chain (R15: stops in the antenna repair, no result yet) |
 | `make signoff` | every level rebuilt and signed off, then the own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels and the PLL views in `build/handoff` |
 | `make check-flat-timing` | both levels flat, extracted, every mode at ss and ff |
