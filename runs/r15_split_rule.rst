@@ -201,9 +201,12 @@ over 0.65 ns, took their 306 antenna diodes off, repaired them with 8
 buffers on the scaled estimate and routed the 39 touched nets again with
 0 violations. The first antenna round then found 6 nets over the ratio,
 and ``repair_antennas`` stopped with Signal 11 in
-``RepairAntennas::setDiodeLoc`` (``odb::dbInst::getBBox``), in two runs,
-with the incremental global route started before and after the diodes were
-taken off. Two faults found on the way are fixed in the script: extraction
+``RepairAntennas::setDiodeLoc`` (``odb::dbInst::getBBox``): in two runs in
+the session that took the diodes off, with the incremental global route
+started before and after that, and in a third in a session of its own that
+read the saved, routed repair (``6_4_slew_routed.odb``). So the cause lies
+in that database (its 8 new buffers, the twin, or the nets that lost their
+diodes), and was not found this run. Two faults found on the way are fixed in the script: extraction
 in the same session rewrote the routed wires, and the detailed router then
 stopped on 72 untouched nets (DRT-1010, non-orthogonal wires), so
 extraction runs in sessions of its own; and every routed cell is held from

@@ -223,6 +223,7 @@ top-slew-trial: top-antenna
 	$(call top_stage,slew,$(TOP)/6_4_slew.odb,$(TOP_SLEW_INPUTS),\
 	  $(TOP_ENV) STEP=extract SOURCE=6_3_antenna.odb $(OPENROAD) $(TOP_FLOW)/slew.tcl \
 	  && $(TOP_ENV) STEP=repair $(OPENROAD) $(TOP_FLOW)/slew.tcl \
+	  && $(TOP_ENV) STEP=antenna $(OPENROAD) $(TOP_FLOW)/slew.tcl \
 	  && $(TOP_ENV) STEP=extract SOURCE=6_4_slew.odb $(OPENROAD) $(TOP_FLOW)/slew.tcl)
 	@grep -E '^slew' $(TOP)/logs/slew.log
 

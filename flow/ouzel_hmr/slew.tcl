@@ -11,18 +11,21 @@
 #
 # Not yet part of the chain to finish: `make top-slew-trial` runs it on
 # 6_3_antenna.odb and writes 6_4_slew.odb beside it. On R15's top it does
-# not yet finish: the repaired nets route with 0 violations, and the first
-# antenna repair after it stops with Signal 11 inside repair_antennas
-# (RepairAntennas::setDiodeLoc, odb::dbInst::getBBox), in the session that
-# took the diodes off, whether the incremental global route starts before
-# or after that.
+# does not yet finish: the repaired nets route with 0 violations, and the
+# first antenna repair after it stops with Signal 11 inside repair_antennas
+# (RepairAntennas::setDiodeLoc, odb::dbInst::getBBox), both in the session
+# that took the diodes off and in a session of its own on the saved routed
+# repair (STEP antenna), so the cause lies in that database, not yet found.
 
 # Extraction rewrites the routed wires in memory, and the detailed router
 # then stops on them (DRT-1010, non-orthogonal wires on 72 nets that the
 # stage did not touch), so extraction runs in a session of its own: STEP
 # extract writes the parasitics of SOURCE, and STEP repair reads them.
 set step $::env(STEP)
-set input_db [expr {$step eq "repair" ? "6_3_antenna.odb" : $::env(SOURCE)}]
+set input_db [dict get {repair 6_3_antenna.odb antenna 6_4_slew_routed.odb extract {}} $step]
+if {$step eq "extract"} {
+  set input_db $::env(SOURCE)
+}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/../lib/eco.tcl
@@ -83,6 +86,31 @@ if {$step eq "extract"} {
   foreach line [flow::slack_summary $design(corners)] {
     puts "slew $tag: $line"
   }
+  exit
+}
+
+# Antenna rounds run in a session of their own on the routed repair.
+if {$step eq "antenna"} {
+  # the global router's state, which repair_antennas reads, with no net changed
+  global_route -start_incremental
+  global_route -end_incremental
+  for {set round 1} {$round <= $route(antenna_rounds)} {incr round} {
+    set violations [check_antennas -report_file [flow::report_dir]/slew_antenna_$round.txt]
+    puts "slew antenna round $round: $violations nets over the ratio"
+    if {$violations == 0} {
+      break
+    }
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $route(antenna_margin)
+    detailed_placement
+    global_connect
+    detailed_route -output_drc [flow::report_dir]/slew_drc_$round.rpt -droute_end_iter $route(end_iteration) -verbose 1
+  }
+  set violations [check_antennas -report_file [flow::report_dir]/slew_antenna.txt]
+  puts "slew: $violations nets over the antenna ratio"
+  global_connect
+  flow::check_supplies [list $pdn(power) $pdn(ground) $pdn(analog)]
+  flow::check_legal
+  flow::save $out/6_4_slew.odb
   exit
 }
 
@@ -192,21 +220,6 @@ flow::destroy_wires $touched
 puts "slew: [llength $touched] nets routed again"
 detailed_route -output_drc [flow::report_dir]/slew_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
 
-for {set round 1} {$round <= $route(antenna_rounds)} {incr round} {
-  set violations [check_antennas -report_file [flow::report_dir]/slew_antenna_$round.txt]
-  puts "slew antenna round $round: $violations nets over the ratio"
-  if {$violations == 0} {
-    break
-  }
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $route(antenna_margin)
-  detailed_placement
-  global_connect
-  detailed_route -output_drc [flow::report_dir]/slew_drc_$round.rpt -droute_end_iter $route(end_iteration) -verbose 1
-}
-set violations [check_antennas -report_file [flow::report_dir]/slew_antenna.txt]
-puts "slew: $violations nets over the antenna ratio"
 global_connect
-flow::check_supplies [list $pdn(power) $pdn(ground) $pdn(analog)]
-flow::check_legal
+flow::save $out/6_4_slew_routed.odb
 
-flow::save $out/6_4_slew.odb
