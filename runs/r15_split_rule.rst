@@ -206,7 +206,12 @@ the session that took the diodes off, with the incremental global route
 started before and after that, and in a third in a session of its own that
 read the saved, routed repair (``6_4_slew_routed.odb``). So the cause lies
 in that database (its 8 new buffers, the twin, or the nets that lost their
-diodes), and was not found this run. Two faults found on the way are fixed in the script: extraction
+diodes), and was not found this run. One guess was tried: that
+``repair_antennas`` names a new diode ``ANTENNA_<n>`` from a count of the
+diodes it finds and so meets a name that a kept diode holds. Renaming the
+5,152 kept diodes made the stage see their nets as changed and route 1,290
+nets again, and detailed routing then stopped with DRT-0206 (connectivity
+breaks on nets such as ``net16516``); the rename is not kept. Two faults found on the way are fixed in the script: extraction
 in the same session rewrote the routed wires, and the detailed router then
 stopped on 72 untouched nets (DRT-1010, non-orthogonal wires), so
 extraction runs in sessions of its own; and every routed cell is held from
