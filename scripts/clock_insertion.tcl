@@ -207,6 +207,46 @@ foreach row [lreverse [lrange $sorted end-9 end]] {
 }
 puts ""
 
+# Forwarded clocks: each output port that is the source of a clock generated
+# from this one, with the clock's arrival at the pin that drives the port
+# (the port's own wire is left out) against the mean of the top's registers
+# and of all sinks. A forwarded port without an arrival is a miss.
+set top_registers [lsearch -all -inline -index 2 [lsearch -all -inline -index 3 $rows register] top]
+proc mean_of {rows} {
+  set sum 0.0
+  foreach row $rows {
+    set sum [expr {$sum + [lindex $row 0]}]
+  }
+  return [expr {[llength $rows] > 0 ? $sum / [llength $rows] : 0.0}]
+}
+set top_mean [mean_of $top_registers]
+set all_mean [mean_of $rows]
+set forwarded {}
+foreach generated [all_clocks] {
+  if {[get_property $generated is_generated]} {
+    foreach source [get_property $generated sources] {
+      lappend forwarded [get_property $source full_name]
+    }
+  }
+}
+foreach port [all_outputs] {
+  set name [get_property $port full_name]
+  if {$name ni $forwarded} {
+    continue
+  }
+  set net [get_nets -quiet $name]
+  set driver [expr {$net eq "" ? "" : [get_pins -quiet -of_objects $net -filter "direction==output"]}]
+  set arrival [expr {$driver eq "" ? "" : [arrival_of [lindex $driver 0]]}]
+  if {$arrival eq ""} {
+    miss "forwarded clock port $name has no arrival of $clock_name"
+    continue
+  }
+  puts [format "forwarded clock %s at %s: %.3f ns, %+.3f ns against the top registers' mean (%.3f), %+.3f ns against all sinks' mean (%.3f)" \
+    $name [get_full_name [lindex $driver 0]] $arrival [expr {$arrival - $top_mean}] $top_mean [expr {$arrival - $all_mean}] $all_mean]
+  puts [format "figure forwarded_clock_%s_ns %.3f" $name $arrival]
+}
+puts ""
+
 puts [format "figure clock_insertion_max_ns %.3f" $latest]
 puts [format "figure clock_insertion_min_ns %.3f" $earliest]
 puts [format "figure clock_skew_ns %.3f" $skew]

@@ -57,13 +57,13 @@ TOP_ROUTE_GLOBAL_INPUTS := $(TOP)/stamps/cts $(TOP_FLOW)/route_global.tcl $(TOP_
 TOP_ROUTE_INPUTS := $(TOP)/stamps/route_global $(TOP_FLOW)/route.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_SDC)
 PLL_GDS ?= ip/ouzel_pll/ouzel_pll.gds
 TOP_ECO_INPUTS := $(TOP)/stamps/route $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/repair.tcl flow/lib/clock.tcl flow/lib/eco.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_SDC)
-TOP_ANTENNA_INPUTS := $(TOP)/stamps/eco $(TOP_FLOW)/antenna.tcl flow/lib/eco.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_SDC)
-TOP_FINISH_INPUTS := $(TOP)/stamps/antenna $(TOP_FLOW)/finish.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_SDC) \
+TOP_ANTENNA_INPUTS := $(TOP)/stamps/eco $(TOP_FLOW)/antenna.tcl $(TOP_FLOW)/antenna_lib.tcl flow/lib/eco.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_SDC)
+TOP_FINISH_INPUTS := $(TOP)/stamps/slew $(TOP_FLOW)/finish.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_SDC) \
 	$(wildcard $(PARTITION_GDS) $(PLL_GDS))
 
 .PHONY: top-synth top-slew-correlation top-slew-correlation-selftest top-views top-floorplan top-pdn top-place top-groute top-eco top-abstract top-image top-check-floorplan \
 	top-check-floorplan-selftest top-ci clean-top top-cts top-route-global top-route top-antenna top-finish top-image-route \
-	check-scan-top check-scan-top-selftest top-port-budgets top-port-budgets-selftest top-slew-trial
+	check-scan-top check-scan-top-selftest top-port-budgets top-port-budgets-selftest top-slew
 
 # The SRAM's typical view limits its input slew to 0.04 ns, which stops slew
 # repair at the slow corner. The run-time copy drops that limit, and the
@@ -216,18 +216,18 @@ top-antenna: top-eco
 	  $(TOP_ENV) $(OPENROAD) $(TOP_FLOW)/antenna.tcl)
 	@grep -E '^antenna' $(TOP)/logs/antenna.log
 
-# Slew repair on the routed top, tried beside the chain: it reads
-# 6_3_antenna.odb and writes 6_4_slew.odb, which finish does not read yet.
-TOP_SLEW_INPUTS := $(TOP)/stamps/antenna $(TOP_FLOW)/slew.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/repair.tcl flow/lib/eco.tcl flow/lib/clock.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_SDC)
-top-slew-trial: top-antenna
+# Slew repair on the routed top: it reads 6_3_antenna.odb and writes
+# 6_4_slew.odb, with extracted parasitics before and after in sessions of
+# their own.
+TOP_SLEW_INPUTS := $(TOP)/stamps/antenna $(TOP_FLOW)/slew.tcl $(TOP_FLOW)/antenna_lib.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/repair.tcl flow/lib/eco.tcl flow/lib/clock.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_SDC)
+top-slew: top-antenna
 	$(call top_stage,slew,$(TOP)/6_4_slew.odb,$(TOP_SLEW_INPUTS),\
 	  $(TOP_ENV) STEP=extract SOURCE=6_3_antenna.odb $(OPENROAD) $(TOP_FLOW)/slew.tcl \
 	  && $(TOP_ENV) STEP=repair $(OPENROAD) $(TOP_FLOW)/slew.tcl \
-	  && $(TOP_ENV) STEP=antenna $(OPENROAD) $(TOP_FLOW)/slew.tcl \
 	  && $(TOP_ENV) STEP=extract SOURCE=6_4_slew.odb $(OPENROAD) $(TOP_FLOW)/slew.tcl)
 	@grep -E '^slew' $(TOP)/logs/slew.log
 
-top-finish: top-antenna
+top-finish: top-slew
 	@test "$(PARTITION_GDS)" = none -o -f "$(PARTITION_GDS)" \
 	  || { echo "ouzel_hmr finish: the partition's layout $(PARTITION_GDS) is missing"; exit 1; }
 	$(call top_stage,finish,$(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.v,$(TOP_FINISH_INPUTS),\

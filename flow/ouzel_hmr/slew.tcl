@@ -7,22 +7,18 @@
 # route(eco_slew_list) on extracted parasitics, takes their diodes off,
 # repairs them on the scaled wire estimate (top::repair_nets), routes the
 # touched nets again incrementally and repairs antennas on the shorter
-# segments. A clock net over the limit gets a twin driver beside its own.
-#
-# Not yet part of the chain to finish: `make top-slew-trial` runs it on
-# 6_3_antenna.odb and writes 6_4_slew.odb beside it. On R15's top it does
-# does not yet finish: the repaired nets route with 0 violations, and the
-# first antenna repair after it stops with Signal 11 inside repair_antennas
-# (RepairAntennas::setDiodeLoc, odb::dbInst::getBBox), both in the session
-# that took the diodes off and in a session of its own on the saved routed
-# repair (STEP antenna), so the cause lies in that database, not yet found.
+# segments in the same session, as the ECO does. A clock net over the limit
+# gets a twin driver beside its own. It also takes the repeater chains off
+# the partitions' far scan inputs and repairs those nets once (see
+# budget_pins below). It reads 6_3_antenna.odb and writes 6_4_slew.odb,
+# which finish reads.
 
 # Extraction rewrites the routed wires in memory, and the detailed router
 # then stops on them (DRT-1010, non-orthogonal wires on 72 nets that the
 # stage did not touch), so extraction runs in a session of its own: STEP
 # extract writes the parasitics of SOURCE, and STEP repair reads them.
 set step $::env(STEP)
-set input_db [dict get {repair 6_3_antenna.odb antenna 6_4_slew_routed.odb extract {}} $step]
+set input_db [dict get {repair 6_3_antenna.odb extract {}} $step]
 if {$step eq "extract"} {
   set input_db $::env(SOURCE)
 }
@@ -32,6 +28,7 @@ source $flow_dir/../lib/eco.tcl
 source $flow_dir/../lib/clock.tcl
 source $flow_dir/clock.tcl
 source $flow_dir/repair.tcl
+source $flow_dir/antenna_lib.tcl
 set_propagated_clock [all_clocks]
 set out $::env(OUT_DIR)
 set block [ord::get_db_block]
@@ -73,6 +70,45 @@ proc slew_report {tag} {
   return $pins
 }
 
+# The repeaters in front of a partition input pin ("inst/pin"), from the
+# pin's driver back to the first cell that is not a buffer or to the buffer
+# that a top input port drives, which stays as the port's buffer. Returns
+# their names, nearest the pin first.
+proc repeater_chain {pin_name} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    flow::fail "repeater chain: no pin $pin_name"
+  }
+  set chain {}
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      flow::fail "repeater chain: $pin_name has no net"
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} {
+      break
+    }
+    set input [$inst findITerm A]
+    if {[llength [[$input getNet] getBTerms]] > 0} {
+      break
+    }
+    lappend chain [$inst getName]
+    set iterm $input
+  }
+  return $chain
+}
+
 if {$step eq "extract"} {
   set tag [expr {$input_db eq "6_3_antenna.odb" ? "before" : "after"}]
   foreach corner $design(corners) {
@@ -89,39 +125,11 @@ if {$step eq "extract"} {
   exit
 }
 
-# Antenna rounds run in a session of their own on the routed repair.
-if {$step eq "antenna"} {
-  # the global router's state, which repair_antennas reads, with no net changed
-  global_route -start_incremental
-  global_route -end_incremental
-  for {set round 1} {$round <= $route(antenna_rounds)} {incr round} {
-    set violations [check_antennas -report_file [flow::report_dir]/slew_antenna_$round.txt]
-    puts "slew antenna round $round: $violations nets over the ratio"
-    if {$violations == 0} {
-      break
-    }
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $route(antenna_margin)
-    detailed_placement
-    global_connect
-    detailed_route -output_drc [flow::report_dir]/slew_drc_$round.rpt -droute_end_iter $route(end_iteration) -verbose 1
-  }
-  set violations [check_antennas -report_file [flow::report_dir]/slew_antenna.txt]
-  puts "slew: $violations nets over the antenna ratio"
-  global_connect
-  flow::check_supplies [list $pdn(power) $pdn(ground) $pdn(analog)]
-  flow::check_legal
-  flow::save $out/6_4_slew.odb
-  exit
-}
-
 extracted before
 slew_report before
 
 # cells as routed, held in place from here to legalization
-set routed [dict create]
-foreach inst [$block getInsts] {
-  dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set routed [top::cell_record]
 set held {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -166,11 +174,37 @@ set nets [top::slew_nets [flow::report_dir]/slew.list.txt $route(eco_slew_list)]
 flow::constraints_after_tree $::env(SDC)
 puts "slew: [dict size $nets] signal nets over $route(eco_slew_list) ns: [dict keys $nets]"
 
+# Partition scan inputs fed across the die from the west edge. Run R15's
+# top took 4.69 ns from the port buffer of scan_in[4] to u_head2/scan_in[0]
+# through 17 repeaters, most of them driving under 0.03 pF (placement's
+# repair, then two ECO slew repairs, each added its own), so the pin's
+# figure was 10.246 ns against the partition's 10.000 ns budget at ss. The
+# chain's repeaters come off and the net from the port buffer is repaired
+# once on the flow's own wire estimate, for the longest wire of placement's
+# repair (place(max_wire)) and the slew margin of routing. On the scaled
+# estimate that the listed nets get, a first run of this stage put about 13
+# buffers back on each of these nets.
+set budget_nets [dict create]
+set budget_pins {u_head2/scan_in[0] u_head2/scan_in[1] u_head3/scan_in[0] u_head3/scan_in[1]}
+foreach pin_name $budget_pins {
+  set chain [repeater_chain $pin_name]
+  if {[llength $chain] == 0} {
+    flow::fail "slew: no repeater in front of $pin_name"
+  }
+  remove_buffers {*}$chain
+  if {[$block findInst [lindex $chain 0]] ne "NULL"} {
+    flow::fail "slew: the repeaters in front of $pin_name did not come off"
+  }
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  dict set budget_nets [get_full_name $net] $net
+  puts "slew: $pin_name: [llength $chain] repeaters taken off [get_full_name $net]"
+}
+
 # The diodes of the listed nets come off: the repair splits the nets, and
 # the antenna repair below puts diodes on the new segments as they need.
 set diodes 0
 set touched {}
-dict for {name net} $nets {
+dict for {name net} [dict merge $nets $budget_nets] {
   set db_net [sta::sta_to_db_net $net]
   lappend touched $db_net
   set doomed {}
@@ -186,14 +220,64 @@ dict for {name net} $nets {
   }
 }
 puts "slew: $diodes antenna diodes taken off"
-# The global router starts its incremental run only after the diodes are
-# gone: started before, its antenna repair met a destroyed diode and
-# crashed (Signal 11 in RepairAntennas::setDiodeLoc).
+# repair_antennas numbers its new diodes from the first free ANTENNA_<n> on
+# and does not look again, so a gap that the diodes taken off leave makes it
+# create a name that a kept diode holds: dbInst::create then returns NULL and
+# the repair stops with Signal 11 in RepairAntennas::setDiodeLoc. The
+# highest-numbered kept diodes take the free numbers, and the record of
+# routed and held cells follows them, so that their nets count as untouched.
+set present [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
+    dict set present $number 1
+  }
+}
+set count [dict size $present]
+set free {}
+for {set number 1} {$number <= $count} {incr number} {
+  if {![dict exists $present $number]} {
+    lappend free $number
+  }
+}
+set high [lsort -integer -decreasing [lmap number [dict keys $present] {
+  if {$number > $count} {set number} else continue
+}]]
+if {[llength $free] != [llength $high]} {
+  flow::fail "slew: [llength $free] free diode numbers against [llength $high] above $count"
+}
+foreach number $free from $high {
+  set inst [$block findInst ANTENNA_$from]
+  if {![$inst rename ANTENNA_$number]} {
+    flow::fail "slew: ANTENNA_$from not renamed ANTENNA_$number"
+  }
+  dict set routed ANTENNA_$number [dict get $routed ANTENNA_$from]
+  dict unset routed ANTENNA_$from
+  set at [lsearch -exact $held ANTENNA_$from]
+  if {$at >= 0} {
+    lset held $at ANTENNA_$number
+  }
+}
+puts "slew: [llength $free] kept diodes renumbered into the free numbers 1 to $count"
+# The global router starts its incremental run after the diodes are gone.
 global_route -start_incremental
 puts [top::repair_nets $nets "slew repair"]
+estimate_parasitics -placement
+set cells [llength [$block getInsts]]
+dict for {name net} $budget_nets {
+  rsz::repair_net_cmd $net [sta::distance_ui_sta $place(max_wire)] $route(slew_margin) $route(cap_margin)
+}
+puts "slew budget repair: [dict size $budget_nets] nets, [expr {[llength [$block getInsts]] - $cells}] cells added"
 flow::constraints_after_tree $::env(SDC)
 
-# Only new cells move.
+# Only new and resized cells move: a driver that the repair made larger
+# overlaps its neighbours where it stands (a first run of this stage held
+# them and failed the placement check on 9 overlaps).
+foreach name $held {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne [lindex [dict get $routed $name] 0]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
 # held cells, less the diodes taken off
 foreach name $held {
@@ -202,24 +286,23 @@ foreach name $held {
     $inst setPlacementStatus PLACED
   }
 }
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $touched} {
-      lappend touched $net
-    }
-  }
-}
+set touched [top::touched_nets $routed $touched]
 global_connect
 global_route -end_incremental -congestion_report_file [flow::report_dir]/slew.congestion.rpt
 flow::destroy_wires $touched
 puts "slew: [llength $touched] nets routed again"
 detailed_route -output_drc [flow::report_dir]/slew_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
 
+# antennas: diode rounds, and for a net still over the ratio a buffer at
+# its macro inputs and diode rounds again
+set violations [top::antenna_rounds slew]
+if {$violations > 0} {
+  set names [top::antenna_nets [flow::report_dir]/slew_antenna_left.txt]
+  top::buffer_macro_inputs $names sky130_fd_sc_hd__buf_4 slew_antenna_buffer slew_buffer
+  set violations [top::antenna_rounds slew_buffer]
+}
+puts "slew: $violations nets over the antenna ratio"
 global_connect
-flow::save $out/6_4_slew_routed.odb
-
+flow::check_supplies [list $pdn(power) $pdn(ground) $pdn(analog)]
+flow::check_legal
+flow::save $out/6_4_slew.odb
