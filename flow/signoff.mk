@@ -24,7 +24,12 @@ TOP_ABSTRACT ?= $(TOP)/ouzel_hmr.lef
 TOP_LIBERTY ?= $(TOP)/ouzel_hmr_CORNER.lib
 TOP_MODE_SDC ?= constraints/ouzel_hmr_MODE.sdc
 PLL_VIEWS ?= ip/ouzel_pll/ouzel_pll.lef ip/ouzel_pll/ouzel_pll_model.sv \
-	$(foreach corner,$(VIEW_CORNERS),ip/ouzel_pll/ouzel_pll_$(corner).lib)
+	$(foreach corner,$(VIEW_CORNERS),ip/ouzel_pll/ouzel_pll_$(corner).lib) ip/ouzel_pll/make_views.py
+# hand-off netlists, written from the final databases by make handoff
+HEAD_HANDOFF_NETLIST := $(HEAD)/handoff_head_raster.v
+HEAD_LVS_NETLIST := $(HEAD)/handoff_head_raster_lvs.v
+TOP_HANDOFF_NETLIST := $(TOP)/handoff_ouzel_hmr.v
+TOP_LVS_NETLIST := $(TOP)/handoff_ouzel_hmr_lvs.v
 
 # Flat checks read the final netlists and parasitics. FLAT_INPUTS=development
 # reads netlists and estimated parasitics written from the placed databases
@@ -46,7 +51,7 @@ endif
 FLAT_ENV := $(FLAT_FILES) SDC=$(TOP_MODE_SDC) SRAM_LIB=$(SRAM_LIB) PLL_LIB=$(subst ss_100C_1v60,CORNER,$(PLL_LIB)) \
 	MODES="$(SIGNOFF_MODES)" CORNERS="$(SIGNOFF_CORNERS)" PARTITION_INSTANCES="u_head0 u_head1 u_head2 u_head3"
 
-.PHONY: signoff signoff-head signoff-top check-scan-head-final check-scan-top-final figures-final handoff \
+.PHONY: signoff signoff-head signoff-top check-scan-head-final check-scan-top-final figures-final handoff handoff-netlists \
 	check-flat-timing check-flat-timing-selftest check-clock-insertion check-clock-insertion-selftest \
 	flat-dev-inputs
 
@@ -183,19 +188,29 @@ signoff:
 
 # hand-off views of both levels, each as its place in build/handoff and its source
 HANDOFF_FILES := \
-	$(foreach level,head_raster ouzel_hmr,$(level)/$(level).gds $(level)/$(level).lef $(level)/$(level).v \
+	$(foreach level,head_raster ouzel_hmr,$(level)/$(level).gds $(level)/$(level).lef $(level)/$(level).v $(level)/$(level)_lvs.v \
 	  $(foreach corner,$(VIEW_CORNERS),$(level)/$(level)_$(corner).lib) \
 	  $(foreach corner,$(SIGNOFF_CORNERS),$(level)/$(level)_$(corner).spef) \
 	  $(foreach mode,$(SIGNOFF_MODES),$(level)/$(level)_$(mode).sdc)) \
 	$(foreach view,$(PLL_VIEWS),ouzel_pll/$(notdir $(view)))
 HANDOFF_SOURCES := \
-	$(foreach level,HEAD TOP,$($(level)_FINAL_GDS) $($(level)_ABSTRACT) $($(level)_FINAL_NETLIST) \
+	$(foreach level,HEAD TOP,$($(level)_FINAL_GDS) $($(level)_ABSTRACT) $($(level)_HANDOFF_NETLIST) $($(level)_LVS_NETLIST) \
 	  $(foreach corner,$(VIEW_CORNERS),$(subst CORNER,$(corner),$($(level)_LIBERTY))) \
 	  $(foreach corner,$(SIGNOFF_CORNERS),$(subst CORNER,$(corner),$($(level)_FINAL_SPEF))) \
 	  $(foreach mode,$(SIGNOFF_MODES),$(subst MODE,$(mode),$($(level)_MODE_SDC)))) \
 	$(PLL_VIEWS)
 
-handoff:
+# The logical netlist of each level leaves out fill, decap and taps; the
+# physical one, with supply pins, is what layout-versus-schematic reads.
+handoff-netlists:
+	DB=$(HEAD_FINAL_ODB) LOGICAL=$(HEAD_HANDOFF_NETLIST) PHYSICAL=$(HEAD_LVS_NETLIST) \
+	  $(OPENROAD) scripts/handoff_netlists.tcl > $(HEAD)/logs/handoff_netlists.log 2>&1 \
+	  || { tail -n 5 $(HEAD)/logs/handoff_netlists.log; exit 1; }
+	DB=$(TOP_FINAL_ODB) LOGICAL=$(TOP_HANDOFF_NETLIST) PHYSICAL=$(TOP_LVS_NETLIST) \
+	  $(OPENROAD) scripts/handoff_netlists.tcl > $(TOP)/logs/handoff_netlists.log 2>&1 \
+	  || { tail -n 5 $(TOP)/logs/handoff_netlists.log; exit 1; }
+
+handoff: handoff-netlists
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
 	@missing=0; \
