@@ -40,12 +40,14 @@ helper would give.
    * - Liberty
      - yes
      - yes
-     - at the sign-off corners, with SRAM arcs derated from the typical
-       view (estimates)
+     - at ss, tt and ff, each written in a session with only its corner
+       loaded, with SRAM arcs derated from the typical view (estimates)
    * - netlist
      - yes
      - yes
-     - scan inserted
+     - scan inserted; ``LEVEL.v`` without fill, decap and well taps, and
+       ``LEVEL_lvs.v`` with every cell and its supply pins, as
+       layout-versus-schematic reads it
    * - SPEF
      - yes
      - yes
@@ -61,8 +63,9 @@ helper would give.
    * - PLL views
      - yes
      - 
-     - abstract LEF, Liberty with the bypass arc, behavioural simulation
-       model, all written as a black box from the PLL's figures
+     - abstract LEF, Liberty at ss, tt and ff with the bypass arc,
+       behavioural simulation model, all written as a black box from the
+       PLL's figures by ``make_views.py``, which is handed off with them
 
 Clocks
 ------

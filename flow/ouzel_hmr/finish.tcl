@@ -1,6 +1,6 @@
 # ouzel_hmr fill, GDS and extraction
 
-set input_db 6_4_slew.odb
+set input_db 6_5_hold.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 set_propagated_clock [all_clocks]

@@ -217,14 +217,16 @@ top-antenna: top-eco
 	@grep -E '^antenna' $(TOP)/logs/antenna.log
 
 # Slew repair on the routed top: it reads 6_3_antenna.odb and writes
-# 6_4_slew.odb, with extracted parasitics before and after in sessions of
-# their own.
+# 6_4_slew.odb, then repairs hold on it and writes 6_5_hold.odb, with
+# extracted parasitics before and after each in sessions of their own.
 TOP_SLEW_INPUTS := $(TOP)/stamps/antenna $(TOP_FLOW)/slew.tcl $(TOP_FLOW)/antenna_lib.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/repair.tcl flow/lib/eco.tcl flow/lib/clock.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_SDC)
 top-slew: top-antenna
-	$(call top_stage,slew,$(TOP)/6_4_slew.odb,$(TOP_SLEW_INPUTS),\
+	$(call top_stage,slew,$(TOP)/6_4_slew.odb $(TOP)/6_5_hold.odb,$(TOP_SLEW_INPUTS),\
 	  $(TOP_ENV) STEP=extract SOURCE=6_3_antenna.odb $(OPENROAD) $(TOP_FLOW)/slew.tcl \
 	  && $(TOP_ENV) STEP=repair $(OPENROAD) $(TOP_FLOW)/slew.tcl \
-	  && $(TOP_ENV) STEP=extract SOURCE=6_4_slew.odb $(OPENROAD) $(TOP_FLOW)/slew.tcl)
+	  && $(TOP_ENV) STEP=extract SOURCE=6_4_slew.odb $(OPENROAD) $(TOP_FLOW)/slew.tcl \
+	  && $(TOP_ENV) STEP=hold $(OPENROAD) $(TOP_FLOW)/slew.tcl \
+	  && $(TOP_ENV) STEP=extract SOURCE=6_5_hold.odb $(OPENROAD) $(TOP_FLOW)/slew.tcl)
 	@grep -E '^slew' $(TOP)/logs/slew.log
 
 top-finish: top-slew

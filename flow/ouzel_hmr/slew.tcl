@@ -10,15 +10,16 @@
 # segments in the same session, as the ECO does. A clock net over the limit
 # gets a twin driver beside its own. It also takes the repeater chains off
 # the partitions' far scan inputs and repairs those nets once (see
-# budget_pins below). It reads 6_3_antenna.odb and writes 6_4_slew.odb,
-# which finish reads.
+# budget_pins below). It reads 6_3_antenna.odb and writes 6_4_slew.odb;
+# STEP hold then repairs hold on its extracted parasitics and writes
+# 6_5_hold.odb, which finish reads.
 
 # Extraction rewrites the routed wires in memory, and the detailed router
 # then stops on them (DRT-1010, non-orthogonal wires on 72 nets that the
 # stage did not touch), so extraction runs in a session of its own: STEP
 # extract writes the parasitics of SOURCE, and STEP repair reads them.
 set step $::env(STEP)
-set input_db [dict get {repair 6_3_antenna.odb extract {}} $step]
+set input_db [dict get {repair 6_3_antenna.odb hold 6_4_slew.odb extract {}} $step]
 if {$step eq "extract"} {
   set input_db $::env(SOURCE)
 }
@@ -110,7 +111,7 @@ proc repeater_chain {pin_name} {
 }
 
 if {$step eq "extract"} {
-  set tag [expr {$input_db eq "6_3_antenna.odb" ? "before" : "after"}]
+  set tag [dict get {6_3_antenna.odb before 6_4_slew.odb after 6_5_hold.odb hold} $input_db]
   foreach corner $design(corners) {
     extract_parasitics -ext_model_file [flow::rc_rules_file $corner]
     write_spef $out/slew/$tag.$corner.spef
@@ -122,6 +123,45 @@ if {$step eq "extract"} {
   foreach line [flow::slack_summary $design(corners)] {
     puts "slew $tag: $line"
   }
+  exit
+}
+
+# Hold on the extracted repair: the twin of region_15_core_clock_4 took
+# half its load, so its registers are clocked about 0.12 ns earlier at ff,
+# and a first run of this stage left 0.003 ns of hold (from
+# u_xbar.g_head[2].fifo_col[1][1]_reg to u_xbar.g_head[3].fill[1]_reg/SCD,
+# region 15 to region 14) where the ECO had left 0.079 ns. Hold is repaired
+# to the ECO's margin on the parasitics extracted after the repair, only
+# new cells move, and their nets are routed again, with diode rounds after.
+if {$step eq "hold"} {
+  extracted after
+  set record [top::cell_record]
+  set cells [llength [$block getInsts]]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $route(hold_margin)
+  puts "slew hold: [expr {[llength [$block getInsts]] - $cells}] cells added"
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $record [$inst getName]]
+        && [lindex [dict get $record [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  flow::unlock $held
+  set touched [top::touched_nets $record {}]
+  global_connect
+  global_route -end_incremental -congestion_report_file [flow::report_dir]/slew_hold.congestion.rpt
+  flow::destroy_wires $touched
+  puts "slew hold: [llength $touched] nets routed again"
+  detailed_route -output_drc [flow::report_dir]/slew_hold_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
+  set violations [top::antenna_rounds slew_hold]
+  puts "slew hold: $violations nets over the antenna ratio"
+  global_connect
+  flow::check_supplies [list $pdn(power) $pdn(ground) $pdn(analog)]
+  flow::check_legal
+  flow::save $out/6_5_hold.odb
   exit
 }
 
