@@ -25,3 +25,8 @@ gui::set_display_controls "Misc/Scale bar" visible true
 set die [[ord::get_db_block] getDieArea]
 save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
   -resolution 2.0 $::env(OUT_DIR)/reports/$stage.png
+# a small copy for the README's opening, about 670 pixels wide
+if {$stage eq "route"} {
+  save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
+    -resolution 5.0 $::env(OUT_DIR)/reports/route_small.png
+}
