@@ -104,6 +104,17 @@ outputs. For hold it works the other way. The specification's insertion limit
 of 5.5 ns from the PLL is meant to leave the profile-extraction block room to
 balance its own tree against ours.
 
+Measured on run R16 at ss (``make check-clock-insertion``, flat, extracted):
+the core clock leaves ``core_clk_out``'s buffer 5.362 ns after ``u_pll/clk_out``,
+0.392 ns after the mean of the top's own registers (4.970 ns) and 0.128 ns
+after the mean of all 25,177 register and SRAM clock pins of both levels
+(5.234 ns); the pins span 4.497 to 5.486 ns. The route from the buffer to the
+pin is not counted. So the profile-extraction block, whose tree starts at
+``core_clk_out``, sees our registers' clock about 0.13 ns before the edge at
+our pin on average, and at most 0.87 ns before it or 0.12 ns after it. To
+balance against the 5.5 ns insertion, its own tree from the pin should be
+short: every nanosecond of it moves its registers that much after ours.
+
 Port budgets
 ------------
 
@@ -207,7 +218,7 @@ is outside this budget.
    :header-rows: 1
 
    * - rail
-     - top grid (R15)
+     - top grid (R16)
      - inside a partition (R15, as R14)
      - sum
      - limit of the sum
@@ -222,9 +233,9 @@ is outside this budget.
      - 0.409%
      - 2%
    * - ``VDDA``
-     - 0.093% (1.68 mV, at the PLL)
+     - 0.094% (1.69 mV, at the PLL)
      -
-     - 0.093%
+     - 0.094%
      - 2%
 
 .. list-table:: Power at the workload, tt corner, from sign-off
@@ -234,8 +245,8 @@ is outside this budget.
      - power
      - run
    * - whole block, ``VPWR`` and ``VDDA``
-     - 246.7 mW (about 137 mA at 1.8 V)
-     - R15
+     - 246.75 mW (about 137 mA at 1.8 V)
+     - R16
    * - one ``head_raster``
      - 35.48 mW
      - R15
@@ -282,9 +293,11 @@ from the partition's mean register clock. The top-side figure is the
 latest arrival (setup, ss) or the earliest (hold, ff) that the routed top
 gives the group, from the partition instance with the least margin, and the
 partition-side figure is the group's worst slack inside the partition. Both
-come from ``make top-port-budgets`` on run R15 (top flow 1c3cb00, partition
-flow 9c18bb9). One row misses: the setup of ``scan_in`` into ``u_head2``,
-whose top wire from ``scan_in[4]`` crosses the die through 17 buffers.
+come from ``make top-port-budgets`` on run R16 (top flow 8e789b8, partition
+flow 9c18bb9). Every row is within its budget. In R15 the setup of
+``scan_in`` into ``u_head2`` missed (10.246 ns, its top wire from
+``scan_in[4]`` through 17 buffers); R16's slew stage rebuilt that chain
+with 6 buffers (7.601 ns).
 The configuration inputs' hold budget is -0.15 ns since R14 (R13's top gave
 them -0.047 ns against 0.0).
 
@@ -300,93 +313,89 @@ them -0.047 ns against 0.0).
    * - ``in_*`` in
      - setup / hold
      - 8.3 / -0.25
-     - 6.635 / -0.032
-     - 1.665 / 0.218
+     - 6.233 / -0.186
+     - 2.067 / 0.064
      - 1.584 / 0.217
    * - ``in_ready`` out
      - setup / hold
      - 8.3 / 0
-     - 7.602 / -0.164
-     - 0.698 / 0.164
+     - 8.016 / -0.317
+     - 0.284 / 0.317
      - 3.096 / 0.401
    * - ``lb_rdata`` in
      - setup / hold
      - 6.667 / -0.1
-     - 2.761 / -0.037
-     - 3.906 / 0.063
+     - 2.761 / -0.035
+     - 3.906 / 0.065
      - 4.044 / 0.160
    * - ``lb_*`` out
      - setup / hold
      - 6.667 / 0.3
-     - 2.812 / -0.136
-     - 3.854 / 0.436
+     - 2.956 / -0.168
+     - 3.711 / 0.468
      - 3.626 / 0.319
    * - ``cell_ready`` in
      - setup / hold
      - 6.667 / -0.1
-     - 2.617 / 0.136
-     - 4.050 / 0.236
+     - 2.632 / 0.139
+     - 4.035 / 0.239
      - 3.936 / 0.246
    * - ``cell_*`` out
      - setup / hold
      - 9.9 / 0.3
-     - 9.444 / -0.049
-     - 0.456 / 0.349
+     - 9.437 / -0.050
+     - 0.463 / 0.350
      - 0.521 / 0.311
    * - ``band_*`` in
      - setup / hold
      - 6.667 / -0.1
-     - 4.728 / 0.043
-     - 1.939 / 0.143
+     - 4.742 / 0.044
+     - 1.924 / 0.144
      - 3.881 / 0.172
    * - ``low_row*`` out
      - setup / hold
      - 6.667 / 0.3
-     - 3.482 / 0.031
-     - 3.185 / 0.269
+     - 3.480 / 0.012
+     - 3.186 / 0.288
      - 3.742 / 0.348
    * - ``rst_n``, ``cfg_*`` in
      - setup / hold
      - 7 / -0.15
-     - 5.418 / -0.068
-     - 1.582 / 0.082
+     - 5.425 / -0.069
+     - 1.575 / 0.081
      - 3.335 / 0.121
    * - ``evt_*`` out
      - setup / hold
      - 9.9 / 0.3
-     - 9.555 / -0.425
-     - 0.345 / 0.725
+     - 9.550 / -0.425
+     - 0.350 / 0.725
      - 0.678 / 0.315
    * - ``scan_in`` in
      - setup / hold
      - 10 / 0
-     - 10.246 / 0.359
-     - -0.246 / 0.359
+     - 8.253 / 0.212
+     - 1.747 / 0.212
      - 1.386 / 0.150
    * - ``scan_out`` out
      - setup / hold
      - 6.667 / 0.3
-     - 2.209 / -0.061
-     - 4.458 / 0.361
+     - 2.210 / -0.152
+     - 4.456 / 0.452
      - 3.831 / 0.197
 
 Not done yet
 ------------
 
 Both levels are routed to GDS and every hand-off view above is built by
-make. The partition signs off (run R15, as R14). The top does not yet: its
-latest sign-off run (R15) leaves these items open, each listed in
-``signoff/pending`` with its figure.
+make. The partition signs off (run R15, as R14). The top's latest sign-off
+run (R16) passed every item of every check and failed only on a row of
+``signoff/pending`` for ``electrical`` that its own fix had made stale; the
+row is removed, and until a full sign-off of the top runs without it the
+block is not signed off. One project check misses:
 
-* Slew over 0.75 ns at ss on 154 pins of 3 top nets: the ``lb_rdata[6]``
-  nets into ``u_head2`` and ``u_head0`` and the clock net
-  ``region_15_core_clock``.
-* Skew of 0.985 ns across both levels against 0.8 ns; insertion delay is
-  4.500 to 5.485 ns at ss, within the 5.5 ns limit. A block that shares the
-  core clock over a synchronous interface must allow for the skew until it
-  is closed.
-* The setup of ``u_head2``'s ``scan_in`` at the top, 0.246 ns over its
-  10.0 ns budget; flat timing of the shift mode passes with +6.299 ns.
+* Skew of 0.989 ns across both levels against 0.8 ns (R16); insertion delay
+  is 4.497 to 5.486 ns at ss, within the 5.5 ns limit. A block that shares
+  the core clock over a synchronous interface must allow for the skew.
 
 Further caveats:
 

@@ -169,10 +169,20 @@ clock tree uses ideal clocks.
      - lvs, drc, routing and antenna clean (both)
      - 222,248 um2 of the top's own cells, 356,766 um2 in the partition
      - 9c18bb9 (partition), 1c3cb00 (top)
+   * - R16
+     - top
+     - slew stage in the chain on R15's top after its ECO: diodes renumbered (the antenna repair crash), diode rounds inside incremental global routes, 15 nets repaired, the far scan-input repeater chains rebuilt, hold repaired on extracted parasitics; sign-off FAIL only on the stale ``electrical`` pending row (30 checks pass), port budgets all met
+     - +0.437 (top) at sign-off
+     - 0 at sign-off
+     - +0.069 (top) at sign-off
+     - as R15
+     - lvs, drc, routing and antenna clean
+     - 222,178 um2 of the top's own cells
+     - 9c18bb9 (partition), 8e789b8 (top)
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit f113b08, the last commit that changes
-``rtl/``. Runs R06 to R15 were made on it. Later RTL changes need a reason
+``rtl/``. Runs R06 to R16 were made on it. Later RTL changes need a reason
 from a report, a review or a failing test.

@@ -9,19 +9,21 @@ merges the four cell streams into an 8-row band of the map in four SRAM banks,
 keeps the highest height of each cell, and sends finished rows out on a 64-bit
 stream. A PLL inside the block makes the core clock from a 25 MHz reference.
 
-![Routed top level](runs/images/ouzel_hmr_final.png)
+![Routed top level, run R16](runs/images/ouzel_hmr_small.png)
+
+The picture shows the routed top of run R16: the four `head_raster`
+partitions along the north edge, the four line-buffer SRAMs under them, the
+four bank SRAMs along the south edge and the PLL in the south-west corner
+(a larger copy is `runs/images/ouzel_hmr_final.png`).
 
 Both levels are routed to GDS. The partition signs off: SIGNOFF PASS in run
-R15 (the same partition as R14, rebuilt from synthesis). The top is not
-signed off. Its latest sign-off run, R15, ends SIGNOFF FAIL with 28 checks
-passing: `clocks` fails only on a stale row of `signoff/pending` (every
-clock item passes, the row is now removed), `record` on the count of
-excepted endpoints (renewed after the run), and `electrical` stands open
-with 154 slew pins at ss on three nets. So the design as a whole is not
-signed off.
-The picture shows the routed top of run R15: the four partitions along the
-north edge, the line-buffer SRAMs under them, the four bank SRAMs along the
-south edge and the PLL in the south-west corner.
+R15 (the same partition as R14, rebuilt from synthesis). The top is not yet
+signed off: its latest sign-off run, R16, ends SIGNOFF FAIL with 30 checks
+passing and `electrical` failing only on its own row of `signoff/pending`
+(every electrical item passed, 0 pins over; the row is now removed). No
+full sign-off of the top has yet run with that row gone, so the design as a
+whole is not signed off. Of the project's own checks, the skew over both
+levels is the one miss.
 
 The RTL is frozen at commit f113b08. Later RTL changes need a reason from a
 report, a review or a failing test.
@@ -33,19 +35,20 @@ report, a review or a failing test.
 | partition sign-off | SIGNOFF PASS | PASS, 29 checks, both modes, every corner | R15, 9c18bb9 (R14 the same) |
 | partition worst setup / hold slack, sign-off | not negative | +0.439 / +0.076 ns | R15, 9c18bb9 |
 | partition power at the workload | reported | 35.48 mW | R15, 9c18bb9 |
-| top sign-off | SIGNOFF PASS | FAIL: 28 checks pass; `clocks` only on a stale pending row, `record` on excepted endpoints (530 against 552, renewed); `electrical` open in `signoff/pending` | R15, 1c3cb00 |
-| top worst setup / hold slack, sign-off | not negative | +0.435 / +0.075 ns | R15, 1c3cb00 |
-| top power at the workload | reported | 246.72 mW | R15, 1c3cb00 |
-| signal slew at the top, sign-off | at most 0.75 ns | 154 pins over at ss on 3 nets (worst `u_head2/lb_rdata[6]`, 0.835 ns) | R15, 1c3cb00 |
-| clock pin slew at tt, both levels | at most 150 ps | met at both levels (`clocks` items all pass) | R15, 9c18bb9 and 1c3cb00 |
-| port-register skew at the top | at most 0.5 ns | met (`clocks` items all pass) | R15, 1c3cb00 |
-| top antenna rule | no net over | 0 nets | R15, 1c3cb00 |
-| flat timing, both levels, func and shift at ss and ff | no negative slack | met in all four sessions (func ss +0.248 / +0.240 ns, ff hold +0.078 ns) | R15, 1c3cb00 |
-| insertion delay from `u_pll/clk_out` at ss | at most 5.5 ns | 4.500 to 5.485 ns, no sink over | R15, 1c3cb00 |
-| skew over both levels | at most 0.8 ns | 0.985 ns (earliest `u_regs.read_data_q[13]` and the `lb_rdata` registers, latest `u_head2`) | R15, 1c3cb00 |
-| port budgets between the levels | each half within its budget | 1 of 96 group rows over (setup of `u_head2`'s `scan_in` at ss, 10.246 ns against 10.000) | R15, 1c3cb00 |
+| top sign-off | SIGNOFF PASS | FAIL: 30 checks pass; `electrical` passed every item and failed only on its pending row, since removed | R16, 8e789b8 |
+| top worst setup / hold slack, sign-off | not negative | +0.437 / +0.069 ns | R16, 8e789b8 |
+| top power at the workload | reported | 246.75 mW | R16, 8e789b8 |
+| static IR drop, sum of both levels | at most 2% | VDD 0.433%, VSS 0.403%, VDDA 0.094% at the top (each under 1.5%); the partition's own in the integration notes | R16, 8e789b8 |
+| signal slew at the top, sign-off | at most 0.75 ns | 0 pins over in both modes at ss, tt and ff (worst `u_bank0.u_macro/addr0[2]`, 0.605 ns at ss) | R16, 8e789b8 |
+| clock pin slew at tt, both levels | at most 150 ps | met at both levels (`clocks` items all pass) | R15 (partition, 9c18bb9), R16 (top, 8e789b8) |
+| port-register skew at the top | at most 0.5 ns | met (`clocks` items all pass) | R16, 8e789b8 |
+| top antenna rule | no net over | 0 nets | R16, 8e789b8 |
+| flat timing, both levels, func and shift at ss and ff | no negative slack | met in all four sessions (func ss +0.232 / +0.223 ns, ff hold +0.070 ns) | R16, 8e789b8 |
+| insertion delay from `u_pll/clk_out` at ss | at most 5.5 ns | 4.497 to 5.486 ns, no sink over | R16, 8e789b8 |
+| skew over both levels | at most 0.8 ns | 0.989 ns (earliest `u_regs.read_data_q[13]` and the `lb_rdata` registers, latest `u_head2`), a listed miss | R16, 8e789b8 |
+| port budgets between the levels | each half within its budget | 96 of 96 group rows within (`u_head2`'s `scan_in` setup at ss 7.601 ns against 10.000) | R16, 8e789b8 |
 | top global route | overflow mended by detailed routing (limit 100 after repair) | 114 before repair, 76 after; detailed routing and the ECO end with 0 violations | R15, 1c3cb00 |
-| scan chains | 2 in each partition, 8 core and 1 APB at the top | 2 partition chains of 2,777 and 2,778 flops and the top's 9 chains flushed on the final netlists | R15, 9c18bb9 and 1c3cb00 |
+| scan chains | 2 in each partition, 8 core and 1 APB at the top | 2 partition chains of 2,777 and 2,778 flops and the top's 9 chains flushed on the final netlists | R15 (partition, 9c18bb9), R16 (top, 8e789b8) |
 | workload cycles per 512-point profile | at most 1,100 | 1,088 | R12 (bench of both sign-off runs) |
 | two rows of advance per profile | rate reported | 2,041 cycles a profile | R12 |
 | bench runs | all pass | 12 of 12 (16 of 16 items, the reset runs among them) | R12, 9ae498c |
@@ -69,44 +72,36 @@ parasitics, is the project's own check (`make check-flat-timing`).
 Closed: the specification and interface specification, the reference model
 and its cases, the RTL of both levels (frozen), the PLL's views, the bench
 with its throughput figure, coverage and mutants, the constraints of both
-modes and levels, the partition from RTL to a signed-off GDS, and the top to
-a routed GDS with its scan chains through the partitions, whose antenna,
-clocks, drc, lvs, routing, slack and power checks pass, with insertion delay
-within its limit and flat timing met (run R15).
+modes and levels, the partition from RTL to a signed-off GDS (R15), and the
+top to a routed GDS with its scan chains through the partitions, every
+check of whose sign-off passes its items (R16: `electrical` failed only on
+its stale pending row), with insertion delay within its limit, flat timing
+met and every port budget within (R16). `make handoff` builds every view
+(R16).
 
 Open (each in `signoff/pending` where a check stands for it; the records of
-runs R12 to R15 in `runs/` give the causes and attempts):
+runs R12 to R16 in `runs/` give the causes and attempts):
 
-* Signal slew at the top (`electrical`): 154 pins over 0.75 ns at ss in
-  R15, all on three nets: the `lb_rdata[6]` nets into `u_head2` and
-  `u_head0`, loaded by antenna diodes, and `region_15_core_clock`, whose
-  buffer drives its leaves and their ECO twins (R13: 180 pins on 21 nets).
-  A scripted stage that takes their diodes off, buffers them and splits
-  the clock buffer on the routed top (`make top-slew-trial`) routes them
-  clean but stops with a crash in the antenna repair after it (run R15's
-  record), so it has no result yet and is not in the chain to finish.
-* Skew over both levels: 0.985 ns against 0.8 in R15 (R12 1.412, R13
-  0.985, three tree designs). Insertion is now met (5.485 ns against 5.5),
-  but the top's own earliest sinks (`u_regs.read_data_q[13]`, the
-  `lb_rdata` registers and `u_line0`'s port 0) come at 4.50 ns and
-  `u_head2`'s registers at 5.485 ns; the partitions' pins are 0.2 ns apart
-  once routed.
-* One port budget row (R15): the setup of `u_head2`'s `scan_in` at ss,
-  10.246 ns against 10.000 ns, on the top's `scan_in[4]` wire across the
-  die. Flat timing of both modes passes.
+* The top is not yet signed off: no full `signoff run` of it has passed
+  since the `electrical` row left `signoff/pending`.
+* Skew over both levels: 0.989 ns against 0.8 in R16 (R12 1.412, R13
+  0.985, R15 0.985: three tree designs and the R15 leaf-split rule), a
+  listed miss. Insertion is met (5.486 ns against 5.5), but the top's own
+  earliest sinks (`u_regs.read_data_q[13]`, the `lb_rdata` registers and
+  `u_line0`'s port 0) come at 4.50 ns and `u_head2`'s registers at
+  5.486 ns; the partitions' pins are 0.2 ns apart once routed.
 * The `record` check failed in R15 on the count of excepted endpoints (530
-  against 552; R13 538), which moves from build to build; it was renewed
-  after the run and its cause is not traced.
+  against 552; R13 538), which moved from build to build; it was renewed
+  after R15 and passed unchanged in R16. Its cause is not traced.
 * The partition is 2.5 times its first estimated size, so the outline is
   wider than the plan's 2.70 mm (run R03).
 * Two top and five partition mutants survive, each explained in run R02.
 * `make signoff` ran from a clean checkout of 17122aa in one go (every step
   ran, 2 h 53 min on 4 cores, `runs/signoff/make_signoff_clean_17122aa.txt`);
-  the flows have changed since. R13's partition ran stage by stage through
-  `make` (R13b), and then the ECO, finish and views of commit 5ccffb7 ran on
-  R13b's routed database (R13c), which gives the same stamps as `make`.
-  R14's partition was built by `make head` from floorplan to views, and
-  R15 built both levels with `make` from synthesis on an empty build folder.
+  the flows have changed since. R15 built both levels with `make` from
+  synthesis on an empty build folder, and R16 ran the top's antenna, slew
+  and finish stages of commit 8e789b8 on R15's top after its ECO, which
+  gives the same stamps as `make`.
 
 ## Building and testing
 
@@ -134,9 +129,9 @@ A step whose miss is listed in `signoff/pending` under its own key counts as ope
 | `make ci` | everything CI runs |
 | `make head-finish`, `make head-views` | partition to GDS, and its abstract and timing views |
 | `make top-finish`, `make top-abstract` | top to GDS on the partition's views, and its own views |
-| `make top-slew-trial` | slew repair of the routed top beside the chain (R15: stops in the antenna repair, no result yet) |
+| `make top-slew` | slew, antenna and hold repair of the routed top before finish (R16) |
 | `make signoff` | every level rebuilt and signed off, then the own checks |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels and the PLL views in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty, logical and physical netlists, SPEF and SDC of both levels and the PLL views with their generator in `build/handoff` |
 | `make check-flat-timing` | both levels flat, extracted, every mode at ss and ff |
 | `make check-clock-insertion` | insertion delay from `u_pll/clk_out` and skew over every register and SRAM clock pin of both levels |
 | `make check-scan-head`, `make check-scan-top` | scan shift simulation of the partition and of the top with its partitions |
