@@ -364,6 +364,16 @@ pass on extracted parasitics, the nets over the slew limit are listed and
 repaired one by one on placement's estimate with the wire capacitance scaled
 by 3. The ECO lists nets from 0.65 ns, short of the 0.75 ns limit, because
 the antenna diodes added after its repair put up to 0.06 ns more on a net.
+Diodes added in the ECO's last antenna rounds still took two ``lb_rdata[6]``
+nets over the limit in R15, so a slew stage after the antenna stage lists
+the nets over 0.65 ns on extracted parasitics again, takes their diodes off,
+repairs them the same way, routes the touched nets again and repairs
+antennas on the shorter segments; it left no pin over the limit in R16. The
+same stage rebuilds the repeater chains from the west edge's ``scan_in``
+ports to ``u_head2`` and ``u_head3`` on placement's unscaled estimate (6
+buffers a net where three repairs had left 10 to 14, 4.7 ns from port
+buffer to pin in R15), which brought those pins' setup figure from 10.246 to
+7.601 ns against the partition's 10 ns budget (R16).
 
 Each read column opens into the channel through a mouth 60 um deep, which
 carries a soft placement blockage. Without it the placer put 128 flops of
@@ -435,12 +445,25 @@ moves no register. On extracted parasitics, a leaf with more than 24 sinks
 or more than 0.21 ns of clock slew at ss gets a twin on the same input that
 takes the farther half of its sinks, and a region buffer driving clock gates
 is split on slew alone. In R13 the ECO still moved registers, 449 of them
-onto neighbouring leaves, some of which grew to 63 registers.
+onto neighbouring leaves, some of which grew to 63 registers. Since R15 the
+ECO splits only region buffers that drive no buffer, and puts each twin
+beside the buffer it splits: splitting trunk stages as well had cascaded up
+the trunks and left the ECO's routing unconverged. After the ECO and the
+antenna stage, the slew stage gives any clock driver whose sinks see more
+than 0.75 ns of extracted slew at ss a twin beside it; in R16 that was
+``region_15_core_clock_4``, whose registers then came 0.12 ns earlier at ff,
+and the stage's hold step repaired the two paths that this left under the
+ECO's hold margin.
 
-As built in run R13, the tree stage reaches the partition pins at 2.812 to
-2.950 ns at ss and the top's registers at 4.818 to 5.215 ns (mean 5.056),
-for an insertion delay of 5.400 ns and a skew of 0.582 ns over both levels
-(R12: 5.765 and 1.158 ns). Run R13's record gives the attempts.
+As built in run R15, the tree stage reaches the partition pins at 2.813 to
+2.950 ns at ss and the top's registers at 4.633 to 5.216 ns (mean 4.978),
+for an insertion delay of 5.384 ns and a skew of 0.751 ns over both levels
+(R13: 5.400 and 0.582 ns; R12: 5.765 and 1.158 ns). Routed, extracted and
+flat (R16, ``make check-clock-insertion``), every register and SRAM clock
+pin of both levels lies between 4.497 and 5.486 ns, a skew of 0.989 ns
+against the 0.8 ns limit: the top's registers span 4.497 to 5.407 ns (mean
+4.970), the partitions' 4.953 to 5.486 ns, and ``core_clk_out`` leaves its
+buffer at 5.362 ns. The records of runs R12 to R16 give the attempts.
 
 Partition clock tree
 ~~~~~~~~~~~~~~~~~~~~

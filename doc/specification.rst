@@ -361,6 +361,15 @@ within 0.8 ns, so the top's own leaves, which are close to the trunk, are
 delayed to meet the partitions' flops at about 4.7 ns. ``core_clk_out`` is
 matched to the same figure.
 
+As built, the budget split came out otherwise (the floorplan document,
+section "Clock tree", describes the tree). Routed and extracted, in run R16,
+the top's trunk reaches the partitions' ``clk`` pins at about 2.8 to 3.0 ns,
+the partition's own tree puts its registers 2.1 to 2.4 ns behind the pin,
+and every flop and SRAM of both levels lies between 4.497 and 5.486 ns:
+within the 5.5 ns limit, but with a skew of 0.989 ns against 0.8, a listed
+miss. ``core_clk_out`` leaves its buffer at 5.362 ns, 0.128 ns after the
+mean of all those clock pins.
+
 For setup, a core path has 13.333 - 0.4 = 12.93 ns, less 5% OCV. The PLL's
 150 ps jitter is inside the 0.4 ns. Hold uses 50 ps of uncertainty. The SRAM
 arcs are derated from the typical view by the kit's own flop ratios rather than
@@ -604,5 +613,5 @@ Our own scripts cover the rest.
        scan targets: utilization, keep-outs, pin sides, macro orientation,
        chains and routing layers
 
-None of these runs has been made yet on the RTL or a netlist. Results go into
-the run records in ``runs/`` as they come.
+Each of these runs on the final databases of both levels; the record of
+run R16 in ``runs/`` gives the latest results (all pass except the skew).
