@@ -171,7 +171,7 @@ clock tree uses ideal clocks.
      - 9c18bb9 (partition), 1c3cb00 (top)
    * - R16
      - top
-     - slew stage in the chain on R15's top after its ECO: diodes renumbered (the antenna repair crash), diode rounds inside incremental global routes, 15 nets repaired, the far scan-input repeater chains rebuilt, hold repaired on extracted parasitics; sign-off FAIL only on the stale ``electrical`` pending row (30 checks pass), port budgets all met
+     - slew stage in the chain on R15's top after its ECO: diodes renumbered (the antenna repair crash), diode rounds inside incremental global routes, 15 nets repaired, the far scan-input repeater chains rebuilt, hold repaired on extracted parasitics; top SIGNOFF PASS (31 checks; a first run failed only on the stale ``electrical`` pending row), port budgets all met
      - +0.437 (top) at sign-off
      - 0 at sign-off
      - +0.069 (top) at sign-off

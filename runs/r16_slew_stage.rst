@@ -85,8 +85,11 @@ Sign-off of the top (commit 8e789b8)
 ``make signoff-top`` on the finished top: SIGNOFF FAIL with 30 checks
 passing. ``electrical`` passed every item (0 pins over the slew,
 capacitance and fanout limits in both modes at ss, tt and ff) and failed
-only on its pending row, which is now removed. ``record`` passed without
-renewal (excepted endpoints 530, as recorded). Figures:
+only on its pending row, which was then removed (commit 8316b59). A second
+``make signoff-top`` on the same databases gave **SIGNOFF PASS, 31 checks**
+(``runs/signoff/ouzel_hmr_func_shift.txt``). ``record`` passed without
+renewal (excepted endpoints 530, as recorded). Figures, the same in both
+runs:
 
 * setup +0.437 ns, hold +0.069 ns (R15 +0.435 / +0.075);
 * power at the workload 246.75 mW (R15 246.72);
@@ -127,5 +130,5 @@ Project checks (``runs/signoff/r16_project_checks.txt``)
 Record
 ------
 
-R16 closes ``electrical`` and the port budgets at the top. Skew stays the
-one listed miss of the project's checks.
+R16 closes ``electrical`` and the port budgets at the top, and the top signs
+off. Skew stays the one listed miss of the project's checks.
