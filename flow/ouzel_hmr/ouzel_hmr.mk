@@ -188,6 +188,8 @@ top-port-budgets:
 	  $(OPENROAD) $(TOP_FLOW)/port_budgets.tcl > $(PORT_BUDGETS_WORK)/top.log 2>&1 \
 	  || { tail -n 20 $(PORT_BUDGETS_WORK)/top.log; exit 1; }
 	@cat $(PORT_BUDGETS_REPORT)
+	@grep -E '^PORT BUDGETS (PASSED|FAILED)' $(PORT_BUDGETS_WORK)/top.log \
+	  || { echo "PORT BUDGETS FAILED: no verdict in $(PORT_BUDGETS_WORK)/top.log"; exit 1; }
 
 # The script must fail without the top's database and on a group that
 # matches no port of the partition.
