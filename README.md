@@ -33,7 +33,7 @@ report, a review or a failing test.
 | partition sign-off | SIGNOFF PASS | PASS, 29 checks, both modes, every corner | R15, 9c18bb9 (R14 the same) |
 | partition worst setup / hold slack, sign-off | not negative | +0.439 / +0.076 ns | R15, 9c18bb9 |
 | partition power at the workload | reported | 35.48 mW | R15, 9c18bb9 |
-| top sign-off | SIGNOFF PASS | PASS, 31 checks (a first run failed only on the stale `electrical` pending row, then removed) | R16, 8e789b8 |
+| top sign-off | SIGNOFF PASS | PASS, 31 checks (a first run failed only on the stale `electrical` pending row, then removed); PASS again in `make signoff` from a clean clone | R16, 8e789b8; clean run on 8316b59 |
 | top worst setup / hold slack, sign-off | not negative | +0.437 / +0.069 ns | R16, 8e789b8 |
 | top power at the workload | reported | 246.75 mW | R16, 8e789b8 |
 | static IR drop, sum of both levels | at most 2% | VDD 0.433%, VSS 0.403%, VDDA 0.094% at the top (each under 1.5%); the partition's own in the integration notes | R16, 8e789b8 |
@@ -90,12 +90,16 @@ runs R12 to R16 in `runs/` give the causes and attempts):
 * The partition is 2.5 times its first estimated size, so the outline is
   wider than the plan's 2.70 mm (run R03).
 * Two top and five partition mutants survive, each explained in run R02.
-* `make signoff` ran from a clean checkout of 17122aa in one go (every step
-  ran, 2 h 53 min on 4 cores, `runs/signoff/make_signoff_clean_17122aa.txt`);
-  the flows have changed since. R15 built both levels with `make` from
-  synthesis on an empty build folder, and R16 ran the top's antenna, slew
-  and finish stages of commit 8e789b8 on R15's top after its ECO, which
-  gives the same stamps as `make`.
+* `make signoff` ran from a clean clone on the content of commit 8316b59
+  (`runs/signoff/make_signoff_clean_8316b59.txt`): SIGNOFF PASS at both
+  levels with the same figures as R15 (partition) and R16 (top), every own
+  check passing but the skew (OPEN, listed). The clone was fast-forwarded
+  twice during the run, before any stage that the new commits changed, and
+  `make signoff` was restarted once, so it was not one uninterrupted run
+  from a checkout of one commit. Its port budget step read ERROR only for
+  want of the verdict line in the make target's output (fixed in d9abae7;
+  the check passed, 96 rows). `signoff run --release` passed at the
+  partition (R16); it was not run at the top, since the skew check misses.
 
 ## Building and testing
 
