@@ -89,7 +89,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $touched] nets of changed cells"
-global_route -end_incremental -congestion_report_file [flow::report_dir]/congestion_eco.rpt
+global_route -end_incremental
 
 # With only the touched nets' wires removed, the router found no access to
 # a new buffer's input under the wires of other nets (DRT-0073), so every

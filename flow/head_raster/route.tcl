@@ -38,7 +38,7 @@ repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin)
 repair_timing -setup -setup_margin $route(setup_margin) -repair_tns 100
 repair_timing -hold -hold_margin $route(hold_margin)
 detailed_placement
-global_route -end_incremental -congestion_report_file [flow::report_dir]/congestion_repair.rpt -allow_congestion
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 foreach line [flow::slack_summary $corners] {
   puts "groute after repair: $line"

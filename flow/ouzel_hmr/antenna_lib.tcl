@@ -86,7 +86,7 @@ proc top::buffer_macro_inputs {names buffer_cell prefix tag} {
   flow::unlock $held
   set touched [top::touched_nets $record {}]
   global_connect
-  global_route -end_incremental -congestion_report_file [flow::report_dir]/$tag.congestion.rpt
+  global_route -end_incremental
   flow::destroy_wires $touched
   puts "$tag: $number buffers, [llength $touched] nets routed again"
   detailed_route -output_drc [flow::report_dir]/${tag}_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
@@ -115,7 +115,7 @@ proc top::antenna_rounds {tag} {
     flow::unlock $locked
     global_connect
     set nets [top::touched_nets $record {}]
-    global_route -end_incremental -congestion_report_file [flow::report_dir]/${tag}_antenna_$round.congestion.rpt
+    global_route -end_incremental
     flow::destroy_wires $nets
     puts "$tag antenna round $round: [llength $nets] nets routed again"
     detailed_route -output_drc [flow::report_dir]/${tag}_antenna_drc_$round.rpt -droute_end_iter $route(end_iteration) -verbose 1

@@ -152,7 +152,7 @@ if {$step eq "hold"} {
   flow::unlock $held
   set touched [top::touched_nets $record {}]
   global_connect
-  global_route -end_incremental -congestion_report_file [flow::report_dir]/slew_hold.congestion.rpt
+  global_route -end_incremental
   flow::destroy_wires $touched
   puts "slew hold: [llength $touched] nets routed again"
   detailed_route -output_drc [flow::report_dir]/slew_hold_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
@@ -328,7 +328,7 @@ foreach name $held {
 }
 set touched [top::touched_nets $routed $touched]
 global_connect
-global_route -end_incremental -congestion_report_file [flow::report_dir]/slew.congestion.rpt
+global_route -end_incremental
 flow::destroy_wires $touched
 puts "slew: [llength $touched] nets routed again"
 detailed_route -output_drc [flow::report_dir]/slew_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
