@@ -63,7 +63,7 @@ TOP_FINISH_INPUTS := $(TOP)/stamps/slew $(TOP_FLOW)/finish.tcl $(TOP_SETTINGS) $
 
 .PHONY: top-synth top-slew-correlation top-slew-correlation-selftest top-views top-floorplan top-pdn top-place top-groute top-eco top-abstract top-image top-check-floorplan \
 	top-check-floorplan-selftest top-ci clean-top top-cts top-route-global top-route top-antenna top-finish top-image-route \
-	check-scan-top check-scan-top-selftest top-port-budgets top-port-budgets-selftest top-slew
+	check-scan-top check-scan-top-selftest top-port-budgets top-port-budgets-selftest top-slew top-clock-leaves
 
 # The SRAM's typical view limits its input slew to 0.04 ns, which stops slew
 # repair at the slow corner. The run-time copy drops that limit, and the
@@ -314,3 +314,16 @@ top-abstract: top-finish
 	done
 	@test -s $(TOP)/ouzel_hmr.lef || { echo "ouzel_hmr views: no abstract"; exit 1; }
 	@ls -l $(TOP)/ouzel_hmr.lef $(TOP)/ouzel_hmr_*.lib
+
+# Core clock arrivals at the top's sinks by clock driver, for planning a skew
+# repair of the tree (a measurement; the flat check judges the skew).
+# LATEST_NS is the flat check's latest sink over both levels.
+CLOCK_LEAVES_DB ?= final.odb
+LATEST_NS ?=
+top-clock-leaves:
+	@mkdir -p $(TOP)/reports $(TOP)/logs
+	@$(TOP_ENV) SOURCE_DB=$(CLOCK_LEAVES_DB) LATEST_NS=$(LATEST_NS) SKEW_NS=$$(awk '$$1 == "skew_ns" {print $$2}' scripts/clock_insertion.limits) \
+	  REPORT=$(TOP)/reports/clock_leaves.txt $(OPENROAD) -threads 2 $(TOP_FLOW)/clock_leaves.tcl > $(TOP)/logs/clock_leaves.log 2>&1 \
+	  || { grep -E 'FAILED|ERROR' $(TOP)/logs/clock_leaves.log | head -n 5; tail -n 5 $(TOP)/logs/clock_leaves.log; exit 1; }
+	@cat $(TOP)/reports/clock_leaves.txt
+	@grep 'CLOCK LEAVES DONE' $(TOP)/logs/clock_leaves.log

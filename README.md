@@ -84,6 +84,15 @@ runs R12 to R16 in `runs/` give the causes and attempts):
   earliest sinks (`u_regs.read_data_q[13]`, the `lb_rdata` registers and
   `u_line0`'s port 0) come at 4.50 ns and `u_head2`'s registers at
   5.486 ns; the partitions' pins are 0.2 ns apart once routed.
+  `make top-clock-leaves` on R16's final top (`runs/r16_clock_leaves.txt`)
+  lists 32 of the top's 260 clock drivers, with 381 sinks, before the
+  window's floor of 4.686 ns; the first 9 of them (53 sinks, 4.497 to
+  4.591 ns) lack 0.10 to 0.19 ns. The partitions' clock pins arrive at
+  2.688 (`u_head0`), 2.757, 2.899 and 2.903 ns (`u_head2`), and the top's
+  latest register at 5.407 ns. Bringing `u_head1`'s and `u_head2`'s pins
+  0.08 ns earlier would move the window's floor to 4.607 ns, leaving those
+  9 drivers to be delayed by at most 0.11 ns: the planned fifth attempt, an
+  ECO on the routed top, not yet made.
 * The `record` check failed in R15 on the count of excepted endpoints (530
   against 552; R13 538), which moved from build to build; it was renewed
   after R15 and passed unchanged in R16. Its cause is not traced.
@@ -134,6 +143,7 @@ A step whose miss is listed in `signoff/pending` under its own key counts as ope
 | `make check-clock-insertion` | insertion delay from `u_pll/clk_out` and skew over every register and SRAM clock pin of both levels |
 | `make check-scan-head`, `make check-scan-top` | scan shift simulation of the partition and of the top with its partitions |
 | `make top-port-budgets` | each partition port group's budget against the routed top and the partition's own slack |
+| `make top-clock-leaves LATEST_NS=...` | the top's clock arrivals by clock driver against the skew window whose late edge is the flat check's latest sink (a measurement) |
 | `make top-slew-correlation` | extracted slew of the top's worst nets beside the global-route and placement estimates (a measurement) |
 | `make checks`, `make checks-selftest` | the own checks and their bad-input runs |
 | `python3 model/make_cases.py` | regenerates every test case in `tests/cases/` |
