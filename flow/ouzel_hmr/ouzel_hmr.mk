@@ -63,7 +63,7 @@ TOP_FINISH_INPUTS := $(TOP)/stamps/slew $(TOP_FLOW)/finish.tcl $(TOP_SETTINGS) $
 
 .PHONY: top-synth top-slew-correlation top-slew-correlation-selftest top-views top-floorplan top-pdn top-place top-groute top-eco top-abstract top-image top-check-floorplan \
 	top-check-floorplan-selftest top-ci clean-top top-cts top-route-global top-route top-antenna top-finish top-image-route \
-	check-scan-top check-scan-top-selftest top-port-budgets top-port-budgets-selftest top-slew top-clock-leaves
+	check-scan-top check-scan-top-selftest top-port-budgets top-port-budgets-selftest top-slew top-clock-leaves top-skew-trial
 
 # The SRAM's typical view limits its input slew to 0.04 ns, which stops slew
 # repair at the slow corner. The run-time copy drops that limit, and the
@@ -327,3 +327,16 @@ top-clock-leaves:
 	  || { grep -E 'FAILED|ERROR' $(TOP)/logs/clock_leaves.log | head -n 5; tail -n 5 $(TOP)/logs/clock_leaves.log; exit 1; }
 	@cat $(TOP)/reports/clock_leaves.txt
 	@grep 'CLOCK LEAVES DONE' $(TOP)/logs/clock_leaves.log
+
+# Skew repair of the routed top, a trial beside the chain: SKEW_DIR holds a
+# copy of 6_5_hold.odb and its parasitics slew/hold.CORNER.spef, and gets
+# 6_6_skew.odb. LATEST_NS is the flat check's latest sink over both levels.
+SKEW_DIR ?= $(TOP)/skew_trial
+SKEW_MARGIN ?= 0.05
+top-skew-trial:
+	@mkdir -p $(SKEW_DIR)/logs
+	@$(TOP_ENV) OUT_DIR=$(SKEW_DIR) LATEST_NS=$(LATEST_NS) SKEW_MARGIN=$(SKEW_MARGIN) \
+	  SKEW_NS=$$(awk '$$1 == "skew_ns" {print $$2}' scripts/clock_insertion.limits) \
+	  $(OPENROAD) $(TOP_FLOW)/skew.tcl > $(SKEW_DIR)/logs/skew.log 2>&1 \
+	  || { grep -E 'FAILED|ERROR' $(SKEW_DIR)/logs/skew.log | head -n 5; tail -n 20 $(SKEW_DIR)/logs/skew.log; exit 1; }
+	@grep -E '^skew' $(SKEW_DIR)/logs/skew.log
