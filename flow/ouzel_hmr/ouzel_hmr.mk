@@ -63,7 +63,7 @@ TOP_FINISH_INPUTS := $(TOP)/stamps/slew $(TOP_FLOW)/finish.tcl $(TOP_SETTINGS) $
 
 .PHONY: top-synth top-slew-correlation top-slew-correlation-selftest top-views top-floorplan top-pdn top-place top-groute top-eco top-abstract top-image top-check-floorplan \
 	top-check-floorplan-selftest top-ci clean-top top-cts top-route-global top-route top-antenna top-finish top-image-route \
-	check-scan-top check-scan-top-selftest top-port-budgets top-port-budgets-selftest top-slew top-clock-leaves top-skew-trial
+	check-scan-top check-scan-top-selftest top-port-budgets top-port-budgets-selftest top-slew top-clock-leaves top-skew-trial top-skew-trial-finish
 
 # The SRAM's typical view limits its input slew to 0.04 ns, which stops slew
 # repair at the slow corner. The run-time copy drops that limit, and the
@@ -340,3 +340,13 @@ top-skew-trial:
 	  $(OPENROAD) $(TOP_FLOW)/skew.tcl > $(SKEW_DIR)/logs/skew.log 2>&1 \
 	  || { grep -E 'FAILED|ERROR' $(SKEW_DIR)/logs/skew.log | head -n 5; tail -n 20 $(SKEW_DIR)/logs/skew.log; exit 1; }
 	@grep -E '^skew' $(SKEW_DIR)/logs/skew.log
+
+# fill, GDS and extraction of a skew trial's database (SKEW_FINISH_DB in
+# SKEW_DIR), as the finish stage does for the chain
+SKEW_FINISH_DB ?= 6_6_skew.odb
+top-skew-trial-finish:
+	@test -f "$(PARTITION_GDS)" || { echo "ouzel_hmr finish: the partition's layout $(PARTITION_GDS) is missing"; exit 1; }
+	@$(TOP_ENV) OUT_DIR=$(SKEW_DIR) FINISH_INPUT_DB=$(SKEW_FINISH_DB) PARTITION_GDS=$(PARTITION_GDS) PLL_GDS=$(PLL_GDS) \
+	  $(OPENROAD) $(TOP_FLOW)/finish.tcl > $(SKEW_DIR)/logs/finish.log 2>&1 \
+	  || { tail -n 20 $(SKEW_DIR)/logs/finish.log; exit 1; }
+	@grep -E '^final:' $(SKEW_DIR)/logs/finish.log

@@ -61,6 +61,79 @@ foreach line [flow::slack_summary $design(corners)] {
   puts "skew before: $line"
 }
 
+# STEP resize: the driver of each net with a pin over the SDC's slew limit
+# at ss (on the parasitics read above) gets the next larger size of its
+# cell, for diodes that a pass's antenna rounds added; only the resized
+# cells move, and their nets are routed again.
+if {[info exists ::env(STEP)] && $::env(STEP) eq "resize"} {
+  set report [flow::report_dir]/${tag}_slew.txt
+  report_check_types -max_slew -violators > $report
+  set drivers {}
+  set channel [open $report r]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set cell [file dirname [get_full_name $other]]
+        if {[get_property [get_cells $cell] ref_name] in [list $design(sram) $design(partition) $design(pll)]} {
+          continue
+        }
+        if {$cell ni $drivers} {
+          lappend drivers $cell
+        }
+      }
+    }
+  }
+  close $channel
+  set record [top::cell_record]
+  global_route -start_incremental
+  foreach cell $drivers {
+    set master [get_property [get_cells $cell] ref_name]
+    if {![regexp {^(.*_)(\d+)$} $master -> stem size]} {
+      flow::fail "skew resize: no size in $master of $cell"
+    }
+    set larger ""
+    foreach next {2 3 4 6 8 12 16} {
+      if {$next > $size && [get_lib_cells -quiet */$stem$next] ne ""} {
+        set larger $stem$next
+        break
+      }
+    }
+    if {$larger eq ""} {
+      flow::fail "skew resize: no larger cell than $master for $cell"
+    }
+    replace_cell $cell $larger
+    puts "skew resize: $cell $master -> $larger"
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $record [$inst getName]]
+        && [lindex [dict get $record [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  flow::unlock $held
+  set touched [top::touched_nets $record {}]
+  global_connect
+  global_route -end_incremental
+  flow::destroy_wires $touched
+  puts "skew resize: [llength $drivers] drivers resized, [llength $touched] nets routed again"
+  detailed_route -output_drc [flow::report_dir]/${tag}_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
+  set violations [top::antenna_rounds $tag]
+  puts "skew resize: $violations nets over the antenna ratio"
+  global_connect
+  flow::check_supplies [list $pdn(power) $pdn(ground) $pdn(analog)]
+  flow::check_legal
+  flow::save $out/$output_db
+  puts "skew resize: done"
+  exit
+}
+
 # the top's register and SRAM clock pins by the cell that drives their net
 set gate_cells {}
 foreach cell [get_cells -quiet * -filter "ref_name =~ sky130_fd_sc_hd__*dlclkp_*"] {
