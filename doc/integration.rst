@@ -393,6 +393,10 @@ run R16 (SIGNOFF PASS, 31 checks). One project check misses:
 * Skew of 0.989 ns across both levels against 0.8 ns (R16); insertion delay
   is 4.497 to 5.486 ns at ss, within the 5.5 ns limit. A block that shares
   the core clock over a synchronous interface must allow for the skew.
+  Run R17, a trial beside the chain on R16's routed top, brought it to
+  0.759 ns with 60 clock delay cells and moved ``core_clk_out`` to 5.221 ns
+  (0.206 ns after the top registers' mean); that trial is not part of the
+  released views.
 
 Further caveats:
 

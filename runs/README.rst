@@ -179,6 +179,16 @@ clock tree uses ideal clocks.
      - lvs, drc, routing and antenna clean
      - 222,178 um2 of the top's own cells
      - 9c18bb9 (partition), 8e789b8 (top)
+   * - R17
+     - top (trial beside the chain)
+     - skew repair on R16's routed top: delay cells in front of the top's early clock drivers in two passes, one driver resized; flat skew 0.759 ns (passes), flat timing, port budgets and scan shift pass; sign-off beside the chain: 30 checks pass, ``record`` fails on the added cell area (not renewed for a trial)
+     - +0.400 (flow, final)
+     - 0 (flow, final)
+     - +0.223 / +0.081 (flow, final)
+     - as R15
+     - 0 detailed-route violations, 0 antenna nets (flow)
+     - 60 clock cells and 1 hold cell added to R16's top
+     - a9e5432, 72ce895
 
 RTL freeze
 ----------

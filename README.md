@@ -91,8 +91,15 @@ runs R12 to R16 in `runs/` give the causes and attempts):
   2.688 (`u_head0`), 2.757, 2.899 and 2.903 ns (`u_head2`), and the top's
   latest register at 5.407 ns. Bringing `u_head1`'s and `u_head2`'s pins
   0.08 ns earlier would move the window's floor to 4.607 ns, leaving those
-  9 drivers to be delayed by at most 0.11 ns: the planned fifth attempt, an
-  ECO on the routed top, not yet made.
+  9 drivers to be delayed by at most 0.11 ns.
+  Run R17 tried a fifth way beside the chain (`make top-skew-trial`,
+  `runs/r17_skew_trial.rst`): on R16's routed top, a delay cell in front of
+  each of the top's early clock drivers, in two passes, and one driver
+  resized. The flat check then passes (skew 0.759 ns, 4.727 to 5.486 ns),
+  as do flat timing (func ss +0.226 ns, ff hold +0.078 ns), the port
+  budgets and scan shift; `core_clk_out` comes 0.206 ns after the top
+  registers' mean (R16: 0.392). The stage is not in the chain, and release
+  1.0 is built without it.
 * The `record` check failed in R15 on the count of excepted endpoints (530
   against 552; R13 538), which moved from build to build; it was renewed
   after R15 and passed unchanged in R16. Its cause is not traced.
@@ -144,6 +151,7 @@ A step whose miss is listed in `signoff/pending` under its own key counts as ope
 | `make check-scan-head`, `make check-scan-top` | scan shift simulation of the partition and of the top with its partitions |
 | `make top-port-budgets` | each partition port group's budget against the routed top and the partition's own slack |
 | `make top-clock-leaves LATEST_NS=...` | the top's clock arrivals by clock driver against the skew window whose late edge is the flat check's latest sink (a measurement) |
+| `make top-skew-trial`, `make top-skew-trial-finish` | the skew repair of run R17 on a copy of the routed top, beside the chain, and its fill, GDS and extraction |
 | `make top-slew-correlation` | extracted slew of the top's worst nets beside the global-route and placement estimates (a measurement) |
 | `make checks`, `make checks-selftest` | the own checks and their bad-input runs |
 | `python3 model/make_cases.py` | regenerates every test case in `tests/cases/` |
