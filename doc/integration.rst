@@ -383,12 +383,13 @@ them -0.047 ns against 0.0).
      - 4.456 / 0.452
      - 3.831 / 0.197
 
-Not done yet
-------------
+Open at release 1.0
+-------------------
 
-Both levels are routed to GDS and every hand-off view above is built by
-make. Both levels sign off: the partition in run R15 (as R14), the top in
-run R16 (SIGNOFF PASS, 31 checks). One project check misses:
+Release 1.0 is commit 680d005. ``make signoff`` and ``make handoff`` ran
+once from a clean checkout of it and built every hand-off view above; both
+levels sign off (SIGNOFF PASS, the partition 29 checks as in run R15, the
+top 31 as in run R16, with the same figures). One project check misses:
 
 * Skew of 0.989 ns across both levels against 0.8 ns (R16); insertion delay
   is 4.497 to 5.486 ns at ss, within the 5.5 ns limit. A block that shares

@@ -613,5 +613,6 @@ Our own scripts cover the rest.
        scan targets: utilization, keep-outs, pin sides, macro orientation,
        chains and routing layers
 
-Each of these runs on the final databases of both levels; the record of
-run R16 in ``runs/`` gives the latest results (all pass except the skew).
+Each of these runs on the final databases of both levels; the release 1.0
+record in ``runs/`` (commit 680d005, the same figures as run R16) gives the
+results: all pass except the skew.

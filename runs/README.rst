@@ -189,10 +189,20 @@ clock tree uses ideal clocks.
      - 0 detailed-route violations, 0 antenna nets (flow)
      - 60 clock cells and 1 hold cell added to R16's top
      - a9e5432, 72ce895
+   * - release 1.0
+     - both
+     - ``make signoff`` and ``make handoff`` once from a clean checkout, empty build folder: both levels SIGNOFF PASS (29 and 31 checks), every project check passes but the skew (open, listed); 28 hand-off files; netlists byte-identical to R15's and R16's (``runs/signoff/release_1.0_680d005.txt``)
+     - +0.439 (partition), +0.437 (top) at sign-off
+     - 0 at sign-off
+     - +0.076 (partition), +0.069 (top) at sign-off
+     - as R15
+     - lvs, drc, routing and antenna clean (both)
+     - as R15 and R16
+     - 680d005
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit f113b08, the last commit that changes
-``rtl/``. Runs R06 to R16 were made on it. Later RTL changes need a reason
+``rtl/``. Runs R06 to R17 and the release 1.0 run were made on it. Later RTL changes need a reason
 from a report, a review or a failing test.

@@ -20,20 +20,38 @@ Both levels are routed to GDS and both sign off: the partition with
 SIGNOFF PASS in run R15 (the same partition as R14, rebuilt from synthesis),
 the top with SIGNOFF PASS, 31 checks, in run R16. Of the project's own
 checks, the skew over both levels is the one miss (0.989 ns against 0.8),
-listed in `signoff/pending` after four recorded attempts; every other own
-check passes on the final databases.
+listed in `signoff/pending` after four recorded attempts in the chain
+(run R17, a fifth beside the chain, met it and is not released); every
+other own check passes on the final databases.
 
 The RTL is frozen at commit f113b08. Later RTL changes need a reason from a
 report, a review or a failing test.
+
+## Release 1.0
+
+Release 1.0 is commit 680d005, tagged `v1.0`. `make signoff` ran once,
+start to end, from a clean checkout of that commit with an empty build
+folder (`NUM_CORES=4`, `SIGNOFF_JOBS=8`, 14:15 to 18:15 on 2026-12-24),
+and `make handoff` after it built all 28 hand-off files. Its
+verdict table and the sign-off summaries of both levels are the release
+record, `runs/signoff/release_1.0_680d005.txt`. Both levels give SIGNOFF
+PASS (the partition 29 checks, the top 31 checks), with the same figures
+as runs R15 and R16 in the table below. Every project check passes but the
+skew over both levels, which is open and listed in `signoff/pending`, so
+`signoff run --release` was not run at the top; it passed at the partition
+(`runs/signoff/head_raster_release.txt`). The design is signed off at both
+levels and misses one limit of the specification, the skew (0.989 ns
+against 0.8 ns). Run R17 closed the skew on a trial beside the chain, which
+is not part of this release.
 
 ## Targets and results
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | PASS, 29 checks, both modes, every corner | R15, 9c18bb9 (R14 the same) |
+| partition sign-off | SIGNOFF PASS | PASS, 29 checks, both modes, every corner | R15, 9c18bb9 (R14 the same); release 1.0, 680d005, the same |
 | partition worst setup / hold slack, sign-off | not negative | +0.439 / +0.076 ns | R15, 9c18bb9 |
 | partition power at the workload | reported | 35.48 mW | R15, 9c18bb9 |
-| top sign-off | SIGNOFF PASS | PASS, 31 checks (a first run failed only on the stale `electrical` pending row, then removed); PASS again in `make signoff` from a clean clone | R16, 8e789b8; clean run on 8316b59 |
+| top sign-off | SIGNOFF PASS | PASS, 31 checks (a first run failed only on the stale `electrical` pending row, then removed); PASS again, same figures, in the release run | R16, 8e789b8; release 1.0, 680d005 |
 | top worst setup / hold slack, sign-off | not negative | +0.437 / +0.069 ns | R16, 8e789b8 |
 | top power at the workload | reported | 246.75 mW | R16, 8e789b8 |
 | static IR drop, sum of both levels | at most 2% | VDD 0.433%, VSS 0.403%, VDDA 0.094% at the top (each under 1.5%); the partition's own in the integration notes | R16, 8e789b8 |
@@ -106,16 +124,9 @@ runs R12 to R16 in `runs/` give the causes and attempts):
 * The partition is 2.5 times its first estimated size, so the outline is
   wider than the plan's 2.70 mm (run R03).
 * Two top and five partition mutants survive, each explained in run R02.
-* `make signoff` ran from a clean clone on the content of commit 8316b59
-  (`runs/signoff/make_signoff_clean_8316b59.txt`): SIGNOFF PASS at both
-  levels with the same figures as R15 (partition) and R16 (top), every own
-  check passing but the skew (OPEN, listed). The clone was fast-forwarded
-  twice during the run, before any stage that the new commits changed, and
-  `make signoff` was restarted once, so it was not one uninterrupted run
-  from a checkout of one commit. Its port budget step read ERROR only for
-  want of the verdict line in the make target's output (fixed in d9abae7;
-  the check passed, 96 rows). `signoff run --release` passed at the
-  partition (R16); it was not run at the top, since the skew check misses.
+* `signoff run --release` at the top was not run for release 1.0, since
+  the skew check misses; the partition's passed
+  (`runs/signoff/head_raster_release.txt`).
 
 ## Building and testing
 
