@@ -15,10 +15,23 @@ Hand-off
 
 A build from a clean checkout makes every view below with make, and
 ``make handoff`` collects them in ``build/handoff`` with a manifest of sizes
-and checksums. None of them is kept in the repository. The SDC files source
-the sign-off tool's helper for port budgets (``at_mean_arrival``), so at chip
-level those lines must be replaced by the clock and reference pin that the
-helper would give.
+and checksums. None of them is kept in the repository.
+
+The hand-off SDC files are plain SDC that any timer can read. Our own
+constraints take the reference pin of each port budget from the sign-off
+tool's helper, which picks the register clock pin nearest the clock's mean
+arrival in the routed design, and the top's SRAM derate from the sign-off
+corner. ``make handoff`` therefore loads each level's final database with the
+Liberty and SPEF of one corner, reads the constraints there as sign-off does,
+and writes ``LEVEL_MODE_CORNER.sdc`` with the reference pins named by
+``get_pins``, the corner's derate values and propagated clocks. The first line
+of each file names the constraint file and database it came from. The pin
+nearest the mean is not the same at ss and ff, so every file must be read with
+the SPEF of its own corner. The hand-off SPEF comes from the flow's extraction,
+while sign-off extracts again with its own via resistances, so slacks from the
+hand-off files can differ from the sign-off figures by a few picoseconds.
+``make handoff-sdc-check`` reads every file in a plain OpenSTA session without
+the sign-off tool and compares its worst slacks with the sign-off figures.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -55,7 +68,8 @@ helper would give.
    * - SDC
      - yes
      - yes
-     - one per mode (``func`` and ``shift``)
+     - one per mode (``func`` and ``shift``) and sign-off corner (ss and ff),
+       with the reference pins and the SRAM derate written out
    * - partition budgets
      - 
      - yes

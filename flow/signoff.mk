@@ -30,6 +30,10 @@ HEAD_HANDOFF_NETLIST := $(HEAD)/handoff_head_raster.v
 HEAD_LVS_NETLIST := $(HEAD)/handoff_head_raster_lvs.v
 TOP_HANDOFF_NETLIST := $(TOP)/handoff_ouzel_hmr.v
 TOP_LVS_NETLIST := $(TOP)/handoff_ouzel_hmr_lvs.v
+# plain hand-off constraints, one per mode and sign-off corner
+HANDOFF_SDC_CORNERS := $(SIGNOFF_CORNERS)
+HEAD_HANDOFF_SDC := $(HEAD)/handoff_head_raster_MODE_CORNER.sdc
+TOP_HANDOFF_SDC := $(TOP)/handoff_ouzel_hmr_MODE_CORNER.sdc
 
 # Flat checks read the final netlists and parasitics. FLAT_INPUTS=development
 # reads netlists and estimated parasitics written from the placed databases
@@ -52,6 +56,7 @@ FLAT_ENV := $(FLAT_FILES) SDC=$(TOP_MODE_SDC) SRAM_LIB=$(SRAM_LIB) PLL_LIB=$(sub
 	MODES="$(SIGNOFF_MODES)" CORNERS="$(SIGNOFF_CORNERS)" PARTITION_INSTANCES="u_head0 u_head1 u_head2 u_head3"
 
 .PHONY: signoff signoff-head signoff-top check-scan-head-final check-scan-top-final figures-final handoff handoff-netlists \
+	handoff-sdc handoff-sdc-selftest handoff-sdc-check handoff-sdc-check-selftest \
 	check-flat-timing check-flat-timing-selftest check-clock-insertion check-clock-insertion-selftest \
 	flat-dev-inputs
 
@@ -191,13 +196,13 @@ HANDOFF_FILES := \
 	$(foreach level,head_raster ouzel_hmr,$(level)/$(level).gds $(level)/$(level).lef $(level)/$(level).v $(level)/$(level)_lvs.v \
 	  $(foreach corner,$(VIEW_CORNERS),$(level)/$(level)_$(corner).lib) \
 	  $(foreach corner,$(SIGNOFF_CORNERS),$(level)/$(level)_$(corner).spef) \
-	  $(foreach mode,$(SIGNOFF_MODES),$(level)/$(level)_$(mode).sdc)) \
+	  $(foreach mode,$(SIGNOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(level)/$(level)_$(mode)_$(corner).sdc))) \
 	$(foreach view,$(PLL_VIEWS),ouzel_pll/$(notdir $(view)))
 HANDOFF_SOURCES := \
 	$(foreach level,HEAD TOP,$($(level)_FINAL_GDS) $($(level)_ABSTRACT) $($(level)_HANDOFF_NETLIST) $($(level)_LVS_NETLIST) \
 	  $(foreach corner,$(VIEW_CORNERS),$(subst CORNER,$(corner),$($(level)_LIBERTY))) \
 	  $(foreach corner,$(SIGNOFF_CORNERS),$(subst CORNER,$(corner),$($(level)_FINAL_SPEF))) \
-	  $(foreach mode,$(SIGNOFF_MODES),$(subst MODE,$(mode),$($(level)_MODE_SDC)))) \
+	  $(foreach mode,$(SIGNOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(subst CORNER,$(corner),$(subst MODE,$(mode),$($(level)_HANDOFF_SDC)))))) \
 	$(PLL_VIEWS)
 
 # The logical netlist of each level leaves out fill, decap and taps; the
@@ -210,7 +215,57 @@ handoff-netlists:
 	  $(OPENROAD) scripts/handoff_netlists.tcl > $(TOP)/logs/handoff_netlists.log 2>&1 \
 	  || { tail -n 5 $(TOP)/logs/handoff_netlists.log; exit 1; }
 
-handoff: handoff-netlists
+# The project's constraints take their port budgets' reference pins from
+# the sign-off tool's helper and the SRAM derate from its corner variable.
+# The hand-off gets them written out, from each level's final database and
+# parasitics in a session with one corner, so that any timer can read them.
+handoff-sdc: $(SRAM_LIB)
+	@for job in $(foreach level,HEAD TOP,$(foreach mode,$(SIGNOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(level):$(mode):$(corner)))); do \
+	  IFS=: read -r level mode corner <<< "$$job"; \
+	  case $$level in \
+	    HEAD) db=$(HEAD_FINAL_ODB); spef=$(HEAD_FINAL_SPEF); sdc=$(HEAD_MODE_SDC); out=$(HEAD_HANDOFF_SDC); libs=""; logs=$(HEAD)/logs ;; \
+	    TOP) db=$(TOP_FINAL_ODB); spef=$(TOP_FINAL_SPEF); sdc=$(TOP_MODE_SDC); out=$(TOP_HANDOFF_SDC); \
+	      libs="$(SRAM_LIB) $(PLL_LIB) $(PARTITION_LIB)"; logs=$(TOP)/logs ;; \
+	  esac; \
+	  case $$corner in ss_*) role=slow ;; ff_*) role=fast ;; *) role=typical ;; esac; \
+	  out=$${out/MODE/$$mode}; out=$${out/CORNER/$$corner}; log=$$logs/handoff_sdc_$${mode}_$$corner.log; \
+	  mkdir -p $$logs; rm -f $$out; \
+	  echo "handoff-sdc: $$out, log in $$log"; \
+	  DB=$$db SPEF=$${spef/CORNER/$$corner} SDC=$${sdc/MODE/$$mode} CORNER=$$corner ROLE=$$role \
+	    LIBS="$${libs//ss_100C_1v60/$$corner}" OUT=$$out \
+	    $(OPENROAD) -threads $(NUM_CORES) scripts/handoff_sdc.tcl > $$log 2>&1 \
+	    || { grep '^HANDOFF SDC FAILED' $$log || tail -n 5 $$log; exit 1; }; \
+	  grep '^worst setup slack' $$log | sed 's/^/  /'; \
+	done
+
+# The generator must stop on missing parasitics, on a constraint line that
+# reaches for the sign-off tool in a way it does not rewrite, and on a
+# written file that still names the helper (here from a comment).
+HANDOFF_SDC_SELFTEST := $(SIGNOFF_CHECKS)/handoff_sdc_selftest
+handoff-sdc-selftest:
+	@mkdir -p $(HANDOFF_SDC_SELFTEST)
+	@sed 's/^set core \[at_mean_arrival core_clk\]$$/&\nset late [mean_clock_arrival core_clk]/' $(subst MODE,func,$(HEAD_MODE_SDC)) \
+	  > $(HANDOFF_SDC_SELFTEST)/unrewritten.sdc
+	@sed 's/^# core clock$$/# core clock, see \/opt\/signoff\/sdc.tcl/' $(subst MODE,func,$(HEAD_MODE_SDC)) \
+	  > $(HANDOFF_SDC_SELFTEST)/comment.sdc
+	@for bad in spef unrewritten comment; do \
+	  spef=$(subst CORNER,ss_100C_1v60,$(HEAD_FINAL_SPEF)); sdc=$(HANDOFF_SDC_SELFTEST)/$$bad.sdc; \
+	  case $$bad in \
+	    spef) spef=$(HANDOFF_SDC_SELFTEST)/missing.spef; sdc=$(subst MODE,func,$(HEAD_MODE_SDC)); expected="missing input .*missing.spef" ;; \
+	    unrewritten) expected="unrewritten.sdc:[0-9]*: cannot rewrite 'set late \[mean_clock_arrival core_clk\]'" ;; \
+	    comment) expected="still contains /opt/signoff" ;; \
+	  esac; \
+	  log=$(HANDOFF_SDC_SELFTEST)/$$bad.log; \
+	  if DB=$(HEAD_FINAL_ODB) SPEF=$$spef SDC=$$sdc CORNER=ss_100C_1v60 ROLE=slow LIBS="" \
+	      OUT=$(HANDOFF_SDC_SELFTEST)/$$bad.out.sdc $(OPENROAD) -threads $(NUM_CORES) scripts/handoff_sdc.tcl > $$log 2>&1; then \
+	    echo "handoff-sdc passed a bad input ($$bad)"; exit 1; \
+	  fi; \
+	  grep -q "^HANDOFF SDC FAILED: .*$$expected" $$log \
+	    || { echo "handoff-sdc failed without naming the fault ($$bad)"; tail -n 5 $$log; exit 1; }; \
+	  echo "handoff-sdc rejects $$bad: $$(grep -m 1 '^HANDOFF SDC FAILED' $$log)"; \
+	done
+
+handoff: handoff-netlists handoff-sdc
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
 	@missing=0; \
@@ -231,3 +286,42 @@ handoff: handoff-netlists
 	done
 	@cat $(HANDOFF)/MANIFEST
 	@echo "HANDOFF DONE: $$(grep -c -v '^#' $(HANDOFF)/MANIFEST) files in $(HANDOFF)"
+
+# Each hand-off SDC is read with the hand-off netlist, Liberty and parasitics
+# by the stock OpenSTA, with an empty environment, in a scratch folder and
+# with /opt/signoff covered, and its worst slacks are held to the sign-off
+# figures. The sign-off run extracts its own parasitics with its own via
+# resistances, which the flow's extraction in the hand-off does not set. On
+# release 1.0 that alone moved the worst slacks by up to 8.2 ps, while the
+# project's constraints in OpenROAD on the hand-off parasitics gave the same
+# slacks as the plain files, so the tolerance is 10 ps. A reference pin left
+# out moves the port paths by the insertion delay, and a wrong SRAM derate
+# moves the SRAM paths by nanoseconds.
+HANDOFF_SDC_CHECK := $(SIGNOFF_CHECKS)/handoff_sdc
+HANDOFF_SDC_TOLERANCE_PS ?= 10
+HANDOFF_SDC_CHECK_ENV := --handoff $(HANDOFF) --signoff $(SIGNOFF_OUT) --sram-lib $(SRAM_LIB) --pdk-root $(PDK_ROOT) \
+	--tolerance-ps $(HANDOFF_SDC_TOLERANCE_PS)
+handoff-sdc-check: $(SRAM_LIB)
+	python3 scripts/handoff_sdc_check.py $(HANDOFF_SDC_CHECK_ENV) --scratch $(HANDOFF_SDC_CHECK)
+
+# The check must fail on a hand-off SDC whose reference pin names no pin.
+handoff-sdc-check-selftest: $(SRAM_LIB)
+	@rm -rf $(HANDOFF_SDC_CHECK)_selftest
+	@mkdir -p $(HANDOFF_SDC_CHECK)_selftest/handoff
+	@for folder in head_raster ouzel_hmr ouzel_pll; do \
+	  mkdir -p $(HANDOFF_SDC_CHECK)_selftest/handoff/$$folder; \
+	  for file in $(HANDOFF)/$$folder/*; do ln -s $$(realpath $$file) $(HANDOFF_SDC_CHECK)_selftest/handoff/$$folder/; done; \
+	done
+	@sdc=head_raster/head_raster_func_ss_100C_1v60.sdc; rm $(HANDOFF_SDC_CHECK)_selftest/handoff/$$sdc; \
+	  sed 's/-reference_pin \[get_pins {[^}]*}\]/-reference_pin [get_pins {u_missing\/CLK}]/' $(HANDOFF)/$$sdc \
+	  > $(HANDOFF_SDC_CHECK)_selftest/handoff/$$sdc; \
+	  grep -q u_missing $(HANDOFF_SDC_CHECK)_selftest/handoff/$$sdc || { echo "no reference pin to break in $$sdc"; exit 1; }
+	@if python3 scripts/handoff_sdc_check.py $(subst --handoff $(HANDOFF),--handoff $(HANDOFF_SDC_CHECK)_selftest/handoff,$(HANDOFF_SDC_CHECK_ENV)) \
+	    --scratch $(HANDOFF_SDC_CHECK)_selftest/sessions --cases head_raster:func:ss_100C_1v60 \
+	    > $(HANDOFF_SDC_CHECK)_selftest/check.log 2>&1; then \
+	  echo "handoff-sdc-check passed an unknown reference pin"; exit 1; \
+	fi
+	@grep -q "^MISS head_raster_func_ss_100C_1v60: .*u_missing" $(HANDOFF_SDC_CHECK)_selftest/check.log \
+	  && grep -q "^HANDOFF SDC CHECK FAILED" $(HANDOFF_SDC_CHECK)_selftest/check.log \
+	  || { echo "handoff-sdc-check failed without naming the pin"; tail -n 5 $(HANDOFF_SDC_CHECK)_selftest/check.log; exit 1; }
+	@echo "handoff-sdc-check rejects an unknown reference pin:"; grep -E "^(MISS|HANDOFF)" $(HANDOFF_SDC_CHECK)_selftest/check.log

@@ -120,7 +120,12 @@ runs R12 to R16 in `runs/` give the causes and attempts):
   1.0 is built without it.
 * The `record` check failed in R15 on the count of excepted endpoints (530
   against 552; R13 538), which moved from build to build; it was renewed
-  after R15 and passed unchanged in R16. Its cause is not traced.
+  after R15 and passed unchanged in R16. The count includes every antenna
+  diode that the two reset bounds (`set_max_delay -from rst_n` and
+  `apb_presetn`, with no `-to`) reach, two for each diode and mode, so it
+  moves with the diodes on the reset nets (`runs/excepted_endpoints.rst`,
+  shown on the release database; the older builds' databases are gone, so
+  for them the cause is inferred).
 * The partition is 2.5 times its first estimated size, so the outline is
   wider than the plan's 2.70 mm (run R03).
 * Two top and five partition mutants survive, each explained in run R02.
@@ -156,7 +161,10 @@ A step whose miss is listed in `signoff/pending` under its own key counts as ope
 | `make top-finish`, `make top-abstract` | top to GDS on the partition's views, and its own views |
 | `make top-slew` | slew, antenna and hold repair of the routed top before finish (R16) |
 | `make signoff` | every level rebuilt and signed off, then the own checks |
-| `make handoff` | GDS, LEF, Liberty, logical and physical netlists, SPEF and SDC of both levels and the PLL views with their generator in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty, logical and physical netlists, SPEF and plain SDC (one per mode and sign-off corner, reference pins and SRAM derate written out) of both levels and the PLL views with their generator in `build/handoff` |
+| `make handoff-sdc-check` | reads each hand-off SDC with the hand-off netlist, Liberty and SPEF in a stock OpenSTA session without the sign-off tool, and holds its worst slacks to the sign-off figures within 10 ps |
+| `make handoff-sdc-selftest`, `make handoff-sdc-check-selftest` | the SDC writer and the check on bad inputs (after `make handoff`) |
+| `scripts/worst_paths.sh LEVEL` | the worst setup path at ss and hold path at ff of each mode, from a level's sign-off reports |
 | `make check-flat-timing` | both levels flat, extracted, every mode at ss and ff |
 | `make check-clock-insertion` | insertion delay from `u_pll/clk_out` and skew over every register and SRAM clock pin of both levels |
 | `make check-scan-head`, `make check-scan-top` | scan shift simulation of the partition and of the top with its partitions |
