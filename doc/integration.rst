@@ -419,3 +419,12 @@ Further caveats:
   3,365.2 x 2,692.2 um instead of the plan's 2.70 x 2.16 mm (run R04).
 * SRAM timing rests on the typical view with derates (estimates), and the
   power figures of the SRAMs and the PLL are what their views state.
+* The partition's comparison of its final netlist with the RTL is not a
+  full proof. The sign-off ``rtl`` check passes, but notes that 367 of
+  16,705 compare points, registers of ``u_cell_traverse`` (from
+  ``l1_dx1_uy_q[10]`` on), rest on 20,000 random cycles of simulation
+  rather than a proof (release 1.0's partition sign-off). The ``equiv``
+  check, final netlist against the synthesized one, is a proof at both
+  levels, and the top's ``rtl`` check gives no such note. Both checks
+  compare with ``scan_en`` at 0 only and leave the scan outputs out; the
+  scan shift simulations cover the chains.

@@ -126,6 +126,11 @@ runs R12 to R16 in `runs/` give the causes and attempts):
   moves with the diodes on the reset nets (`runs/excepted_endpoints.rst`,
   shown on the release database; the older builds' databases are gone, so
   for them the cause is inferred).
+* The partition's final netlist is proved equal to its synthesized one
+  (`equiv`), but its match with the RTL (`rtl`) is not a full proof: 367 of
+  16,705 compare points, registers of `u_cell_traverse`, rest on 20,000
+  random cycles (release 1.0's partition sign-off). The top's `rtl` check
+  gives no such note.
 * The partition is 2.5 times its first estimated size, so the outline is
   wider than the plan's 2.70 mm (run R03).
 * Two top and five partition mutants survive, each explained in run R02.
