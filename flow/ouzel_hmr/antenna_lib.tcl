@@ -1,5 +1,5 @@
-# ouzel_hmr antenna procedures of the antenna and slew stages, which run on
-# the routed top after the ECO
+# ouzel_hmr procedures of the stages that change the routed top after the
+# ECO: antenna, slew and skew
 
 namespace eval top {}
 
@@ -54,7 +54,6 @@ proc top::antenna_nets {report} {
 # legalized with the placed cells held, and the nets of new or moved cells
 # are routed again. Returns the number of buffers.
 proc top::buffer_macro_inputs {names buffer_cell prefix tag} {
-  global route
   set block [ord::get_db_block]
   set record [top::cell_record]
   global_route -start_incremental
@@ -74,22 +73,9 @@ proc top::buffer_macro_inputs {names buffer_cell prefix tag} {
       puts "$tag: [get_full_name $pin] on $name now behind ${prefix}_$number"
     }
   }
-  # Only new cells move.
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $record [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  flow::unlock $held
-  set touched [top::touched_nets $record {}]
-  global_connect
-  global_route -end_incremental
-  flow::destroy_wires $touched
+  top::legalize_changed $record
+  set touched [top::route_changed $record {} $tag]
   puts "$tag: $number buffers, [llength $touched] nets routed again"
-  detailed_route -output_drc [flow::report_dir]/${tag}_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
   return $number
 }
 
@@ -108,16 +94,72 @@ proc top::antenna_rounds {tag} {
       return [llength $names]
     }
     set record [top::cell_record]
-    set locked [flow::lock_placed]
     global_route -start_incremental
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $route(antenna_margin)
-    detailed_placement
-    flow::unlock $locked
-    global_connect
-    set nets [top::touched_nets $record {}]
-    global_route -end_incremental
-    flow::destroy_wires $nets
+    top::legalize_changed $record
+    set nets [top::route_changed $record {} ${tag}_antenna_$round]
     puts "$tag antenna round $round: [llength $nets] nets routed again"
-    detailed_route -output_drc [flow::report_dir]/${tag}_antenna_drc_$round.rpt -droute_end_iter $route(end_iteration) -verbose 1
+  }
+}
+
+# Cells placed as the record has them, by master, are locked around
+# legalization, so that only new and resized cells move.
+proc top::legalize_changed {record} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $record [$inst getName]]
+        && [lindex [dict get $record [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  flow::unlock $held
+}
+
+# Ends the incremental global route that the caller started and routes
+# again, in detail, the nets given and those of the cells that are new,
+# resized or moved against the record. Returns the nets routed again.
+proc top::route_changed {record nets tag} {
+  global route
+  set touched [top::touched_nets $record $nets]
+  global_connect
+  global_route -end_incremental
+  flow::destroy_wires $touched
+  detailed_route -output_drc [flow::report_dir]/${tag}_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
+  return $touched
+}
+
+# Diode rounds, and for a net still over the ratio a buffer at its macro
+# inputs and diode rounds again; then supply and legality checks and the
+# database
+proc top::close_eco {tag odb} {
+  global pdn
+  set violations [top::antenna_rounds $tag]
+  if {$violations > 0} {
+    set names [top::antenna_nets [flow::report_dir]/${tag}_antenna_left.txt]
+    top::buffer_macro_inputs $names sky130_fd_sc_hd__buf_4 ${tag}_antenna_buffer ${tag}_buffer
+    set violations [top::antenna_rounds ${tag}_buffer]
+  }
+  puts "$tag: $violations nets over the antenna ratio"
+  global_connect
+  flow::check_supplies [list $pdn(power) $pdn(ground) $pdn(analog)]
+  flow::check_legal
+  flow::save $odb
+  return $violations
+}
+
+# Parasitics of the database in memory, written for each corner and read
+# back. Extraction rewrites the routed wires in memory, so the detailed
+# router can't run after it in the same session.
+proc top::write_parasitics {folder tag} {
+  global design
+  file mkdir $folder
+  foreach corner $design(corners) {
+    extract_parasitics -ext_model_file [flow::rc_rules_file $corner]
+    write_spef $folder/$tag.$corner.spef
+  }
+  foreach corner $design(corners) {
+    read_spef -corner $corner $folder/$tag.$corner.spef
   }
 }

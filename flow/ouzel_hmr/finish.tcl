@@ -1,7 +1,7 @@
 # ouzel_hmr fill, GDS and extraction
 
-# A trial beside the chain (make top-skew-trial-finish) names its own input.
-set input_db [expr {[info exists ::env(FINISH_INPUT_DB)] ? $::env(FINISH_INPUT_DB) : "6_5_hold.odb"}]
+# FINISH_INPUT_DB names another database, for a trial beside the chain.
+set input_db [expr {[info exists ::env(FINISH_INPUT_DB)] ? $::env(FINISH_INPUT_DB) : "6_8_skew.odb"}]
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 set_propagated_clock [all_clocks]

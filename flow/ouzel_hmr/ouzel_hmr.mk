@@ -58,12 +58,12 @@ TOP_ROUTE_INPUTS := $(TOP)/stamps/route_global $(TOP_FLOW)/route.tcl $(TOP_SETTI
 PLL_GDS ?= ip/ouzel_pll/ouzel_pll.gds
 TOP_ECO_INPUTS := $(TOP)/stamps/route $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/repair.tcl flow/lib/clock.tcl flow/lib/eco.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_SDC)
 TOP_ANTENNA_INPUTS := $(TOP)/stamps/eco $(TOP_FLOW)/antenna.tcl $(TOP_FLOW)/antenna_lib.tcl flow/lib/eco.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_SDC)
-TOP_FINISH_INPUTS := $(TOP)/stamps/slew $(TOP_FLOW)/finish.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_SDC) \
+TOP_FINISH_INPUTS := $(TOP)/stamps/skew $(TOP_FLOW)/finish.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_SDC) \
 	$(wildcard $(PARTITION_GDS) $(PLL_GDS))
 
 .PHONY: top-synth top-slew-correlation top-slew-correlation-selftest top-views top-floorplan top-pdn top-place top-groute top-eco top-abstract top-image top-check-floorplan \
 	top-check-floorplan-selftest top-ci clean-top top-cts top-route-global top-route top-antenna top-finish top-image-route \
-	check-scan-top check-scan-top-selftest top-port-budgets top-port-budgets-selftest top-slew top-clock-leaves top-skew-trial top-skew-trial-finish
+	check-scan-top check-scan-top-selftest top-port-budgets top-port-budgets-selftest top-slew top-skew top-clock-leaves
 
 # The SRAM's typical view limits its input slew to 0.04 ns, which stops slew
 # repair at the slow corner. The run-time copy drops that limit, and the
@@ -231,7 +231,22 @@ top-slew: top-antenna
 	  && $(TOP_ENV) STEP=extract SOURCE=6_5_hold.odb $(OPENROAD) $(TOP_FLOW)/slew.tcl)
 	@grep -E '^slew' $(TOP)/logs/slew.log
 
-top-finish: top-slew
+# Clock skew repair on the routed top: two passes, each followed by an
+# extraction, then the drivers of nets that the passes' diodes put over the
+# slew limit are upsized. It reads 6_5_hold.odb and writes 6_8_skew.odb.
+TOP_SKEW_INPUTS := $(TOP)/stamps/slew $(TOP_FLOW)/skew.tcl $(TOP_FLOW)/antenna_lib.tcl $(TOP_FLOW)/clock.tcl \
+	flow/lib/eco.tcl flow/lib/clock.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_SDC) $(PARTITION_LIB)
+TOP_SKEW := $(TOP_ENV) $(OPENROAD) $(TOP_FLOW)/skew.tcl
+top-skew: top-slew
+	$(call top_stage,skew,$(TOP)/6_8_skew.odb,$(TOP_SKEW_INPUTS),\
+	  STEP=pass INPUT_DB=6_5_hold.odb SPEF=slew/hold.CORNER.spef OUTPUT_DB=6_6_skew1.odb TAG=skew1 $(TOP_SKEW) \
+	  && STEP=extract INPUT_DB=6_6_skew1.odb TAG=skew1 $(TOP_SKEW) \
+	  && STEP=pass INPUT_DB=6_6_skew1.odb SPEF=skew/skew1.CORNER.spef OUTPUT_DB=6_7_skew2.odb TAG=skew2 $(TOP_SKEW) \
+	  && STEP=extract INPUT_DB=6_7_skew2.odb TAG=skew2 $(TOP_SKEW) \
+	  && STEP=resize INPUT_DB=6_7_skew2.odb SPEF=skew/skew2.CORNER.spef OUTPUT_DB=6_8_skew.odb TAG=skew_resize $(TOP_SKEW))
+	@grep -E '^skew' $(TOP)/logs/skew.log | grep -v -E ' with |before:|after( hold repair)?:'
+
+top-finish: top-skew
 	@test "$(PARTITION_GDS)" = none -o -f "$(PARTITION_GDS)" \
 	  || { echo "ouzel_hmr finish: the partition's layout $(PARTITION_GDS) is missing"; exit 1; }
 	$(call top_stage,finish,$(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.v,$(TOP_FINISH_INPUTS),\
@@ -327,26 +342,3 @@ top-clock-leaves:
 	  || { grep -E 'FAILED|ERROR' $(TOP)/logs/clock_leaves.log | head -n 5; tail -n 5 $(TOP)/logs/clock_leaves.log; exit 1; }
 	@cat $(TOP)/reports/clock_leaves.txt
 	@grep 'CLOCK LEAVES DONE' $(TOP)/logs/clock_leaves.log
-
-# Skew repair of the routed top, a trial beside the chain: SKEW_DIR holds a
-# copy of 6_5_hold.odb and its parasitics slew/hold.CORNER.spef, and gets
-# 6_6_skew.odb. LATEST_NS is the flat check's latest sink over both levels.
-SKEW_DIR ?= $(TOP)/skew_trial
-SKEW_MARGIN ?= 0.05
-top-skew-trial:
-	@mkdir -p $(SKEW_DIR)/logs
-	@$(TOP_ENV) OUT_DIR=$(SKEW_DIR) LATEST_NS=$(LATEST_NS) SKEW_MARGIN=$(SKEW_MARGIN) \
-	  SKEW_NS=$$(awk '$$1 == "skew_ns" {print $$2}' scripts/clock_insertion.limits) \
-	  $(OPENROAD) $(TOP_FLOW)/skew.tcl > $(SKEW_DIR)/logs/skew.log 2>&1 \
-	  || { grep -E 'FAILED|ERROR' $(SKEW_DIR)/logs/skew.log | head -n 5; tail -n 20 $(SKEW_DIR)/logs/skew.log; exit 1; }
-	@grep -E '^skew' $(SKEW_DIR)/logs/skew.log
-
-# fill, GDS and extraction of a skew trial's database (SKEW_FINISH_DB in
-# SKEW_DIR), as the finish stage does for the chain
-SKEW_FINISH_DB ?= 6_6_skew.odb
-top-skew-trial-finish:
-	@test -f "$(PARTITION_GDS)" || { echo "ouzel_hmr finish: the partition's layout $(PARTITION_GDS) is missing"; exit 1; }
-	@$(TOP_ENV) OUT_DIR=$(SKEW_DIR) FINISH_INPUT_DB=$(SKEW_FINISH_DB) PARTITION_GDS=$(PARTITION_GDS) PLL_GDS=$(PLL_GDS) \
-	  $(OPENROAD) $(TOP_FLOW)/finish.tcl > $(SKEW_DIR)/logs/finish.log 2>&1 \
-	  || { tail -n 20 $(SKEW_DIR)/logs/finish.log; exit 1; }
-	@grep -E '^final:' $(SKEW_DIR)/logs/finish.log

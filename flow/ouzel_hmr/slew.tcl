@@ -112,13 +112,7 @@ proc repeater_chain {pin_name} {
 
 if {$step eq "extract"} {
   set tag [dict get {6_3_antenna.odb before 6_4_slew.odb after 6_5_hold.odb hold} $input_db]
-  foreach corner $design(corners) {
-    extract_parasitics -ext_model_file [flow::rc_rules_file $corner]
-    write_spef $out/slew/$tag.$corner.spef
-  }
-  foreach corner $design(corners) {
-    read_spef -corner $corner $out/slew/$tag.$corner.spef
-  }
+  top::write_parasitics $out/slew $tag
   slew_report $tag
   foreach line [flow::slack_summary $design(corners)] {
     puts "slew $tag: $line"
@@ -140,28 +134,10 @@ if {$step eq "hold"} {
   global_route -start_incremental
   repair_timing -hold -hold_margin $route(hold_margin)
   puts "slew hold: [expr {[llength [$block getInsts]] - $cells}] cells added"
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $record [$inst getName]]
-        && [lindex [dict get $record [$inst getName]] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  flow::unlock $held
-  set touched [top::touched_nets $record {}]
-  global_connect
-  global_route -end_incremental
-  flow::destroy_wires $touched
+  top::legalize_changed $record
+  set touched [top::route_changed $record {} slew_hold]
   puts "slew hold: [llength $touched] nets routed again"
-  detailed_route -output_drc [flow::report_dir]/slew_hold_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
-  set violations [top::antenna_rounds slew_hold]
-  puts "slew hold: $violations nets over the antenna ratio"
-  global_connect
-  flow::check_supplies [list $pdn(power) $pdn(ground) $pdn(analog)]
-  flow::check_legal
-  flow::save $out/6_5_hold.odb
+  top::close_eco slew_hold $out/6_5_hold.odb
   exit
 }
 
@@ -326,23 +302,7 @@ foreach name $held {
     $inst setPlacementStatus PLACED
   }
 }
-set touched [top::touched_nets $routed $touched]
-global_connect
-global_route -end_incremental
-flow::destroy_wires $touched
+set touched [top::route_changed $routed $touched slew]
 puts "slew: [llength $touched] nets routed again"
-detailed_route -output_drc [flow::report_dir]/slew_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
 
-# antennas: diode rounds, and for a net still over the ratio a buffer at
-# its macro inputs and diode rounds again
-set violations [top::antenna_rounds slew]
-if {$violations > 0} {
-  set names [top::antenna_nets [flow::report_dir]/slew_antenna_left.txt]
-  top::buffer_macro_inputs $names sky130_fd_sc_hd__buf_4 slew_antenna_buffer slew_buffer
-  set violations [top::antenna_rounds slew_buffer]
-}
-puts "slew: $violations nets over the antenna ratio"
-global_connect
-flow::check_supplies [list $pdn(power) $pdn(ground) $pdn(analog)]
-flow::check_legal
-flow::save $out/6_4_slew.odb
+top::close_eco slew $out/6_4_slew.odb

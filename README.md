@@ -175,7 +175,7 @@ A step whose miss is listed in `signoff/pending` under its own key counts as ope
 | `make check-scan-head`, `make check-scan-top` | scan shift simulation of the partition and of the top with its partitions |
 | `make top-port-budgets` | each partition port group's budget against the routed top and the partition's own slack |
 | `make top-clock-leaves LATEST_NS=...` | the top's clock arrivals by clock driver against the skew window whose late edge is the flat check's latest sink (a measurement) |
-| `make top-skew-trial`, `make top-skew-trial-finish` | the skew repair of run R17 on a copy of the routed top, beside the chain, and its fill, GDS and extraction |
+| `make top-skew` | clock skew repair of the routed top after the slew stage, in two passes and a resize step |
 | `make top-slew-correlation` | extracted slew of the top's worst nets beside the global-route and placement estimates (a measurement) |
 | `make checks`, `make checks-selftest` | the own checks and their bad-input runs |
 | `python3 model/make_cases.py` | regenerates every test case in `tests/cases/` |
