@@ -296,17 +296,17 @@ proc faster {group pins low high} {
 # Each cell kept takes the size that brings the sinks latest without
 # passing high, since the sizes' delays don't follow their drive strength
 # at these loads.
-proc settle {kept pins high {sizes ""}} {
+proc settle {kept pins high {slew_limit ""}} {
   global fast slow
-  if {$sizes eq ""} {
-    set sizes [concat $fast $slow]
-  }
   foreach name $kept {
     set best [get_property [get_cells $name] ref_name]
     set best_high [lindex [span $pins] 1]
-    foreach candidate $sizes {
+    foreach candidate [concat $fast $slow] {
       replace_cell $name $candidate
       set test_high [lindex [span $pins] 1]
+      if {$slew_limit ne "" && [get_property [get_pins $name/X] slew_max_rise] > $slew_limit} {
+        continue
+      }
       if {$test_high <= $high && ($best_high > $high || $test_high > $best_high)} {
         set best $candidate
         set best_high $test_high
@@ -377,13 +377,14 @@ tune [lmap chain $chains {
   lassign $chain name pin group
   list $name/clk $group [list $pin] [expr {$target - 1.0}] [expr {$target + $internal_max + 0.005}]
 }]
-# The last stage of an early chain takes a smaller size where that brings
-# it nearer the target, from the strong clock buffers only, since it drives
-# the partition's clock pin.
+# A level cell is 0.2 to 0.3 ns, so a chain that lost one can come well
+# before the target: the last stage then takes the size that brings its pin
+# nearest the target, with its slew at ss held to the 0.15 ns that clock
+# pins get at tt.
 foreach chain $chains {
   lassign $chain name pin
   set last [file dirname [get_full_name [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
-  settle [list $last] [list $pin] [expr {$target + $internal_max + 0.005}] $fast
+  settle [list $last] [list $pin] [expr {$target + $internal_max + 0.005}] 0.15
 }
 set pin_times [lmap chain $chains {arrival [lindex $chain 1]}]
 lassign [span [lmap chain $chains {lindex $chain 1}]] partition_low partition_high
