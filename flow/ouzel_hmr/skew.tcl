@@ -379,12 +379,13 @@ tune [lmap chain $chains {
 }]
 # A level cell is 0.2 to 0.3 ns, so a chain that lost one can come well
 # before the target: the last stage then takes the size that brings its pin
-# nearest the target, with its slew at ss held to the 0.15 ns that clock
-# pins get at tt.
+# nearest the target. Only a delay cell adds enough, so its slew at ss may
+# reach 0.2 ns, which is about 0.14 ns at tt, within the 0.15 ns that clock
+# pins get there.
 foreach chain $chains {
   lassign $chain name pin
   set last [file dirname [get_full_name [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
-  settle [list $last] [list $pin] [expr {$target + $internal_max + 0.005}] 0.15
+  settle [list $last] [list $pin] [expr {$target + $internal_max + 0.005}] 0.2
 }
 set pin_times [lmap chain $chains {arrival [lindex $chain 1]}]
 lassign [span [lmap chain $chains {lindex $chain 1}]] partition_low partition_high
