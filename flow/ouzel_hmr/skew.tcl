@@ -223,7 +223,7 @@ proc slots {name} {
     if {$driver eq "" || ![regexp {__(buf|clkbuf|clkdlybuf4s\d+)_\d+$} [[$driver getMaster] getName]]} {
       break
     }
-    if {[regexp {(_delay_\d+_\d+|^skew\d+_delay_\d+)$} [$driver getName]]} {
+    if {[regexp {(_delay_\d+_\d+|^skew\d+_(delay|level)_\d+)$} [$driver getName]]} {
       lappend found [$driver getName]
     }
     set inst $driver
@@ -348,6 +348,25 @@ proc tune {groups} {
   }
 }
 
+set sink_buffer sky130_fd_sc_hd__clkbuf_16
+
+# the cell that insert_buffer put in front of a pin, by the name the tool gave it
+proc new_driver {pin old master} {
+  set name ""
+  foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set name [file dirname [get_full_name $other]]
+  }
+  set inst [[ord::get_db_block] findInst $name]
+  if {$name eq "" || $name eq $old || $inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+    flow::fail "skew: no new cell in front of [get_full_name $pin]"
+  }
+  return $name
+}
+
+# delay cells, the fastest first
+set candidates {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1
+  sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
+
 set record [top::cell_record]
 global_route -start_incremental
 
@@ -378,14 +397,30 @@ tune [lmap chain $chains {
   list $name/clk $group [list $pin] [expr {$target - 1.0}] [expr {$target + $internal_max + 0.005}]
 }]
 # A level cell is 0.2 to 0.3 ns, so a chain that lost one can come well
-# before the target: the last stage then takes the size that brings its pin
-# nearest the target. Only a delay cell adds enough, so its slew at ss may
-# reach 0.2 ns, which is about 0.14 ns at tt, within the 0.15 ns that clock
-# pins get there.
+# before the target. Such a chain gets a delay cell in front of its last
+# stage, which keeps driving the partition's clock pin: a delay cell on the
+# pin itself (run R18c) left it 0.175 ns of slew at ss, and the partition's
+# registers then came 0.08 ns later than its view has them.
+set fronted {}
 foreach chain $chains {
   lassign $chain name pin
+  if {[arrival $pin] > $target - 0.03} {
+    continue
+  }
   set last [file dirname [get_full_name [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
-  settle [list $last] [list $pin] [expr {$target + $internal_max + 0.005}] 0.2
+  set input [get_pins $last/A]
+  lassign [[$block findInst $last] getLocation] x y
+  insert_buffer -buffer_cell [lindex $candidates 0] -net [get_full_name [get_nets -of_objects $input]] \
+    -load_pins [list [get_full_name $input]] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name ${tag}_level_[llength $fronted] -net_name ${tag}_level_[llength $fronted]_net
+  lappend fronted [list [new_driver $input $last [lindex $candidates 0]] $pin]
+}
+if {[llength $fronted] > 0} {
+  read_again
+  foreach entry $fronted {
+    lassign $entry cell pin
+    settle [list $cell] [list $pin] [expr {$target + $internal_max + 0.005}]
+  }
 }
 set pin_times [lmap chain $chains {arrival [lindex $chain 1]}]
 lassign [span [lmap chain $chains {lindex $chain 1}]] partition_low partition_high
@@ -493,22 +528,6 @@ if {$top_high > $latest} {
 # them) first gets a buffer of its own for its sinks, so that the other
 # cell keeps its time, and the delay cell goes in front of that buffer.
 set sinks_of [drivers_of $sink_pins]
-set sink_buffer sky130_fd_sc_hd__clkbuf_16
-
-# the cell that insert_buffer put in front of a pin, by the name the tool gave it
-proc new_driver {pin old master} {
-  set name ""
-  foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    set name [file dirname [get_full_name $other]]
-  }
-  set inst [[ord::get_db_block] findInst $name]
-  if {$name eq "" || $name eq $old || $inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
-    flow::fail "skew: no new cell in front of [get_full_name $pin]"
-  }
-  return $name
-}
-set candidates {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1
-  sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
 set early {}
 dict for {driver driver_sinks} $sinks_of {
   lassign [span $driver_sinks] low high
