@@ -397,14 +397,16 @@ tune [lmap chain $chains {
   list $name/clk $group [list $pin] [expr {$target - 1.0}] [expr {$target + $internal_max + 0.005}]
 }]
 # A level cell is 0.2 to 0.3 ns, so a chain that lost one can come well
-# before the target. Such a chain gets a delay cell in front of its last
-# stage, which keeps driving the partition's clock pin: a delay cell on the
-# pin itself (run R18c) left it 0.175 ns of slew at ss, and the partition's
-# registers then came 0.08 ns later than its view has them.
+# before the target. A chain more than 0.15 ns early gets a delay cell in
+# front of its last stage, which keeps driving the partition's clock pin: a
+# delay cell on the pin itself (run R18c) left it 0.175 ns of slew at ss,
+# and the partition's registers then came 0.08 ns later than its view has
+# them. No cell is faster than about 0.2 ns at ss, so one that can't keep
+# the pin within the target comes out again.
 set fronted {}
 foreach chain $chains {
   lassign $chain name pin
-  if {[arrival $pin] > $target - 0.03} {
+  if {[arrival $pin] > $target - 0.15} {
     continue
   }
   set last [file dirname [get_full_name [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
@@ -420,6 +422,9 @@ if {[llength $fronted] > 0} {
   foreach entry $fronted {
     lassign $entry cell pin
     settle [list $cell] [list $pin] [expr {$target + $internal_max + 0.005}]
+    if {[arrival $pin] > $target + 0.005} {
+      take_out $cell
+    }
   }
 }
 set pin_times [lmap chain $chains {arrival [lindex $chain 1]}]
