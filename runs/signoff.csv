@@ -15,7 +15,7 @@ head_raster,timed_endpoints,22456
 head_raster,wire_length_um,1.16249e+06
 ouzel_hmr,bench_profile_cycles,1088
 ouzel_hmr,bench_tworow_profile_cycles,2041
-ouzel_hmr,cell_area_um2,218018
+ouzel_hmr,cell_area_um2,223549
 ouzel_hmr,core_area_um2,8.8188e+06
 ouzel_hmr,die_area_um2,9.05966e+06
 ouzel_hmr,excepted_endpoints,530
@@ -27,4 +27,4 @@ ouzel_hmr,power_mw,246.302
 ouzel_hmr,setup_slack_ns,0.435181
 ouzel_hmr,synth_cells,14256
 ouzel_hmr,timed_endpoints,13848
-ouzel_hmr,wire_length_um,2.11843e+06
+ouzel_hmr,wire_length_um,2.12617e+06
