@@ -118,16 +118,17 @@ outputs. For hold it works the other way. The specification's insertion limit
 of 5.5 ns from the PLL is meant to leave the profile-extraction block room to
 balance its own tree against ours.
 
-Measured on run R16 at ss (``make check-clock-insertion``, flat, extracted):
-the core clock leaves ``core_clk_out``'s buffer 5.362 ns after ``u_pll/clk_out``,
-0.392 ns after the mean of the top's own registers (4.970 ns) and 0.128 ns
-after the mean of all 25,177 register and SRAM clock pins of both levels
-(5.234 ns); the pins span 4.497 to 5.486 ns. The route from the buffer to the
-pin is not counted. So the profile-extraction block, whose tree starts at
-``core_clk_out``, sees our registers' clock about 0.13 ns before the edge at
-our pin on average, and at most 0.87 ns before it or 0.12 ns after it. To
-balance against the 5.5 ns insertion, its own tree from the pin should be
-short: every nanosecond of it moves its registers that much after ours.
+Measured on run R18e at ss (``make check-clock-insertion``, flat, extracted),
+which release 1.1 builds: the core clock leaves ``core_clk_out``'s buffer
+5.033 ns after ``u_pll/clk_out``, 0.080 ns after the mean of the top's own
+registers (4.953 ns) and 0.116 ns before the mean of all 25,177 register and
+SRAM clock pins of both levels (5.149 ns); the pins span 4.668 to 5.339 ns.
+The route from the buffer to the pin is not counted. So the
+profile-extraction block, whose tree starts at ``core_clk_out``, sees our
+registers' clock about 0.12 ns after the edge at our pin on average, and at
+most 0.37 ns before it or 0.31 ns after it. To balance against the 5.5 ns
+insertion, its own tree from the pin should be short: every nanosecond of
+it moves its registers that much after ours.
 
 Port budgets
 ------------
@@ -311,7 +312,8 @@ come from ``make top-port-budgets`` on run R16 (top flow 8e789b8, partition
 flow 9c18bb9). Every row is within its budget. In R15 the setup of
 ``scan_in`` into ``u_head2`` missed (10.246 ns, its top wire from
 ``scan_in[4]`` through 17 buffers); R16's slew stage rebuilt that chain
-with 6 buffers (7.601 ns).
+with 6 buffers (7.601 ns). Run R18e, with the skew stage, gives all 96
+rows within as well; the table below keeps R16's figures.
 The configuration inputs' hold budget is -0.15 ns since R14 (R13's top gave
 them -0.047 ns against 0.0).
 
@@ -397,21 +399,16 @@ them -0.047 ns against 0.0).
      - 4.456 / 0.452
      - 3.831 / 0.197
 
-Open at release 1.0
+Open at release 1.1
 -------------------
 
-Release 1.0 is commit 680d005. ``make signoff`` and ``make handoff`` ran
-once from a clean checkout of it and built every hand-off view above; both
-levels sign off (SIGNOFF PASS, the partition 29 checks as in run R15, the
-top 31 as in run R16, with the same figures). One project check misses:
-
-* Skew of 0.989 ns across both levels against 0.8 ns (R16); insertion delay
-  is 4.497 to 5.486 ns at ss, within the 5.5 ns limit. A block that shares
-  the core clock over a synchronous interface must allow for the skew.
-  Run R17, a trial beside the chain on R16's routed top, brought it to
-  0.759 ns with 60 clock delay cells and moved ``core_clk_out`` to 5.221 ns
-  (0.206 ns after the top registers' mean); that trial is not part of the
-  released views.
+Release 1.1 builds the top with the clock skew stage of run R18e and signs
+off both levels; every project check passes (the release record in
+``runs/`` gives the figures). The skew over both levels is 0.671 ns against
+0.8 ns and the insertion delay 4.668 to 5.339 ns at ss. The partitions'
+clock pins are not quite level: ``u_head2``'s registers come 0.128 ns
+before the other three partitions', which lie within 0.016 ns of one
+another. Release 1.0 (commit 680d005) had 0.989 ns of skew, a listed miss.
 
 Further caveats:
 

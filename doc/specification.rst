@@ -362,13 +362,14 @@ delayed to meet the partitions' flops at about 4.7 ns. ``core_clk_out`` is
 matched to the same figure.
 
 As built, the budget split came out otherwise (the floorplan document,
-section "Clock tree", describes the tree). Routed and extracted, in run R16,
-the top's trunk reaches the partitions' ``clk`` pins at about 2.8 to 3.0 ns,
-the partition's own tree puts its registers 2.1 to 2.4 ns behind the pin,
-and every flop and SRAM of both levels lies between 4.497 and 5.486 ns:
-within the 5.5 ns limit, but with a skew of 0.989 ns against 0.8, a listed
-miss. ``core_clk_out`` leaves its buffer at 5.362 ns, 0.128 ns after the
-mean of all those clock pins.
+section "Clock tree", describes the tree). Routed and extracted, the top's
+trunk reaches the partitions' ``clk`` pins at about 2.6 to 2.8 ns, and the
+partition's own tree puts its registers 2.2 to 2.6 ns behind the pin. The
+top's clock skew stage takes the window from the partitions and delays the
+top's early leaves into it. In run R18e every flop and SRAM of both levels
+lies between 4.668 and 5.339 ns, a skew of 0.671 ns against 0.8 (release 1.0
+had 0.989 ns), and ``core_clk_out`` leaves its buffer at 5.033 ns, 0.116 ns
+before the mean of all those clock pins.
 
 For setup, a core path has 13.333 - 0.4 = 12.93 ns, less 5% OCV. The PLL's
 150 ps jitter is inside the 0.4 ns. Hold uses 50 ps of uncertainty. The SRAM
@@ -613,6 +614,5 @@ Our own scripts cover the rest.
        scan targets: utilization, keep-outs, pin sides, macro orientation,
        chains and routing layers
 
-Each of these runs on the final databases of both levels; the release 1.0
-record in ``runs/`` (commit 680d005, the same figures as run R16) gives the
-results: all pass except the skew.
+Each of these runs on the final databases of both levels; the release 1.1
+record in ``runs/`` gives the results.

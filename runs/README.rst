@@ -199,10 +199,30 @@ clock tree uses ideal clocks.
      - lvs, drc, routing and antenna clean (both)
      - as R15 and R16
      - 680d005
+   * - R18a to R18e
+     - top
+     - the clock skew stage in the chain after the slew stage (``runs/r18_skew_stage.rst``): level cells out on late partition chains, late top groups and ``core_clk_out``, delay cells in front of early top drivers, two passes and a resize step; R18e flat skew 0.671 ns, insertion 5.339 ns, flat timing and port budgets pass; R18c (a delay cell on a partition's clock pin) 0.709 ns, R18d stopped
+     - +0.201 (flow, final)
+     - 0 (flow, final)
+     - +0.299 / +0.086 (flow, final)
+     - as R15
+     - 0 detailed-route violations, 0 antenna nets (flow)
+     - 223,549 um2 of the top's own cells (R18e)
+     - 692e232 to df4264e
+   * - release 1.1
+     - both
+     - ``make signoff`` at 49de33c in one checkout that built both levels from empty along main (``runs/signoff/release_1.1.txt``): both levels SIGNOFF PASS (29 and 31 checks), every project check passes (skew 0.671 ns); ``make handoff`` 32 files, ``make handoff-sdc-check`` within 8.3 ps
+     - +0.439 (partition), +0.420 (top) at sign-off
+     - 0 at sign-off
+     - +0.076 (partition), +0.086 (top) at sign-off
+     - as R15
+     - lvs, drc, routing and antenna clean (both)
+     - as R15 and R18e
+     - 49de33c
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit f113b08, the last commit that changes
-``rtl/``. Runs R06 to R17 and the release 1.0 run were made on it. Later RTL changes need a reason
+``rtl/``. Runs R06 to R18 and both release runs were made on it. Later RTL changes need a reason
 from a report, a review or a failing test.

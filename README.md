@@ -9,23 +9,41 @@ merges the four cell streams into an 8-row band of the map in four SRAM banks,
 keeps the highest height of each cell, and sends finished rows out on a 64-bit
 stream. A PLL inside the block makes the core clock from a 25 MHz reference.
 
-![Routed top level, run R16](runs/images/ouzel_hmr_small.png)
+![Routed top level, run R18e](runs/images/ouzel_hmr_small.png)
 
-The picture shows the routed top of run R16: the four `head_raster`
+The picture shows the routed top of run R18e (release 1.1): the four `head_raster`
 partitions along the north edge, the four line-buffer SRAMs under them, the
 four bank SRAMs along the south edge and the PLL in the south-west corner
 (a larger copy is `runs/images/ouzel_hmr_final.png`).
 
-Both levels are routed to GDS and both sign off: the partition with
-SIGNOFF PASS in run R15 (the same partition as R14, rebuilt from synthesis),
-the top with SIGNOFF PASS, 31 checks, in run R16. Of the project's own
-checks, the skew over both levels is the one miss (0.989 ns against 0.8),
-listed in `signoff/pending` after four recorded attempts in the chain
-(run R17, a fifth beside the chain, met it and is not released); every
-other own check passes on the final databases.
+Both levels are routed to GDS and both sign off, and every project check
+passes: release 1.1 (below) built both levels and signed them off from a
+clean checkout. The top's chain now ends with a clock skew stage (run R18),
+which brought the skew over both levels from 0.989 ns to 0.671 ns against
+the 0.8 ns limit, with the latest flop at 5.339 ns against 5.5.
 
 The RTL is frozen at commit f113b08. Later RTL changes need a reason from a
 report, a review or a failing test.
+
+## Release 1.1
+
+Release 1.1 is commit 49de33c, tagged `v1.1`. One checkout with an
+empty build folder built it, moving forward along main as the commits
+landed: the partition and the top up to its ECO at commit 9ade5f4 (whose
+files for those stages are unchanged since), the top's antenna and slew
+stages at b1c5c60, its skew stage, finish and views at df4264e, and then
+`make signoff` ran start to end at 49de33c, whose changes since df4264e are
+the renewed record and `signoff/pending`; the stamps found every build
+stage up to date. Both levels give SIGNOFF PASS (the partition 29 checks, the top
+31 checks, setup +0.420 ns and hold +0.086 ns, 246.84 mW), every project check
+passes, the skew among them (0.671 ns), and `make handoff` wrote 32 files
+whose SDC files `make handoff-sdc-check` read in a plain timer within 8.3 ps
+of the sign-off slacks. `signoff run --release` was not run.
+The record is `runs/signoff/release_1.1.txt`, with the worst paths of both
+levels and what limits them. The RTL and the partition are those of release 1.0, and the top's stages
+up to its slew stage run the same flow; the top adds the skew stage (`runs/r18_skew_stage.rst`), and the hand-off SDC files are
+written from the final databases with the reference pins and SRAM derate
+written out (`runs/signoff/handoff_sdc_plain_sta.txt`).
 
 ## Release 1.0
 
@@ -48,23 +66,24 @@ is not part of this release.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | PASS, 29 checks, both modes, every corner | R15, 9c18bb9 (R14 the same); release 1.0, 680d005, the same |
+| partition sign-off | SIGNOFF PASS | PASS, 29 checks, both modes, every corner | R15, 9c18bb9 (R14 the same); releases 1.0 and 1.1, the same |
 | partition worst setup / hold slack, sign-off | not negative | +0.439 / +0.076 ns | R15, 9c18bb9 |
 | partition power at the workload | reported | 35.48 mW | R15, 9c18bb9 |
-| top sign-off | SIGNOFF PASS | PASS, 31 checks (a first run failed only on the stale `electrical` pending row, then removed); PASS again, same figures, in the release run | R16, 8e789b8; release 1.0, 680d005 |
-| top worst setup / hold slack, sign-off | not negative | +0.437 / +0.069 ns | R16, 8e789b8 |
-| top power at the workload | reported | 246.75 mW | R16, 8e789b8 |
-| static IR drop, sum of both levels | at most 2% | VDD 0.433%, VSS 0.403%, VDDA 0.094% at the top (each under 1.5%); the partition's own in the integration notes | R16, 8e789b8 |
-| signal slew at the top, sign-off | at most 0.75 ns | 0 pins over in both modes at ss, tt and ff (worst `u_bank0.u_macro/addr0[2]`, 0.605 ns at ss) | R16, 8e789b8 |
-| clock pin slew at tt, both levels | at most 150 ps | met at both levels (`clocks` items all pass) | R15 (partition, 9c18bb9), R16 (top, 8e789b8) |
-| port-register skew at the top | at most 0.5 ns | met (`clocks` items all pass) | R16, 8e789b8 |
-| top antenna rule | no net over | 0 nets | R16, 8e789b8 |
-| flat timing, both levels, func and shift at ss and ff | no negative slack | met in all four sessions (func ss +0.232 / +0.223 ns, ff hold +0.070 ns) | R16, 8e789b8 |
-| insertion delay from `u_pll/clk_out` at ss | at most 5.5 ns | 4.497 to 5.486 ns, no sink over | R16, 8e789b8 |
-| skew over both levels | at most 0.8 ns | 0.989 ns (earliest `u_regs.read_data_q[13]` and the `lb_rdata` registers, latest `u_head2`), a listed miss | R16, 8e789b8 |
-| port budgets between the levels | each half within its budget | 96 of 96 group rows within (`u_head2`'s `scan_in` setup at ss 7.601 ns against 10.000) | R16, 8e789b8 |
+| top sign-off | SIGNOFF PASS | PASS, 31 checks, with the skew stage | release 1.1 (R18e's top), 49de33c; R16 and release 1.0 before it |
+| top worst setup / hold slack, sign-off | not negative | +0.420 / +0.086 ns (R16 +0.437 / +0.069) | release 1.1, 49de33c |
+| top power at the workload | reported | 246.84 mW (clock 10.75 mW) | release 1.1, 49de33c |
+| static IR drop, sum of both levels | at most 2% | VDD 0.433%, VSS 0.403%, VDDA 0.094% at the top (each under 1.5%; release 1.1 gives the same 0.433% worst); the partition's own in the integration notes | R16, 8e789b8; release 1.1 |
+| signal slew at the top, sign-off | at most 0.75 ns | 0 pins over in both modes at ss, tt and ff (`electrical` passes; R16's worst `u_bank0.u_macro/addr0[2]`, 0.605 ns at ss) | release 1.1, 49de33c |
+| clock pin slew at tt, both levels | at most 150 ps | met at both levels (`clocks` items all pass; top 124 ps) | R15 (partition, 9c18bb9), release 1.1 (top) |
+| port-register skew at the top | at most 0.5 ns | 0.234 ns | release 1.1, 49de33c |
+| top antenna rule | no net over | 0 nets | release 1.1, 49de33c |
+| flat timing, both levels, func and shift at ss and ff | no negative slack | met in all four sessions (func ss +0.304 / +0.299 ns, ff hold +0.078 ns) | R18e, df4264e; release 1.1, the same |
+| insertion delay from `u_pll/clk_out` at ss | at most 5.5 ns (the flow aims at 5.40) | 4.668 to 5.339 ns, no sink over (R16 4.497 to 5.486) | R18e, df4264e; release 1.1, the same |
+| skew over both levels | at most 0.8 ns (the flow aims at 0.70) | 0.671 ns (R16 0.989 ns) | R18e, df4264e; release 1.1, the same |
+| `core_clk_out` against the mean of every clock sink | within 0.2 ns, the flow's aim | -0.116 ns (5.033 against 5.149 ns; R16 +0.128) | R18e, df4264e |
+| port budgets between the levels | each half within its budget | 96 of 96 group rows within | R18e, df4264e; release 1.1, the same |
 | top global route | overflow mended by detailed routing (limit 100 after repair) | 114 before repair, 76 after; detailed routing and the ECO end with 0 violations | R15, 1c3cb00 |
-| scan chains | 2 in each partition, 8 core and 1 APB at the top | 2 partition chains of 2,777 and 2,778 flops and the top's 9 chains flushed on the final netlists | R15 (partition, 9c18bb9), R16 (top, 8e789b8) |
+| scan chains | 2 in each partition, 8 core and 1 APB at the top | 2 partition chains of 2,777 and 2,778 flops and the top's 9 chains flushed on the final netlists | R15 (partition, 9c18bb9), R16 (top, 8e789b8); release 1.1, the same chains flushed |
 | workload cycles per 512-point profile | at most 1,100 | 1,088 | R12 (bench of both sign-off runs) |
 | two rows of advance per profile | rate reported | 2,041 cycles a profile | R12 |
 | bench runs | all pass | 12 of 12 (16 of 16 items, the reset runs among them) | R12, 9ae498c |
@@ -88,36 +107,20 @@ parasitics, is the project's own check (`make check-flat-timing`).
 Closed: the specification and interface specification, the reference model
 and its cases, the RTL of both levels (frozen), the PLL's views, the bench
 with its throughput figure, coverage and mutants, the constraints of both
-modes and levels, the partition from RTL to a signed-off GDS (R15), and the
-top to a signed-off GDS with its scan chains through the partitions
-(SIGNOFF PASS, R16), with insertion delay within its limit, flat timing met
-and every port budget within (R16). `make handoff` builds every view (R16).
+modes and levels, the partition from RTL to a signed-off GDS (R15), the top
+to a signed-off GDS with its scan chains through the partitions (R16), the
+clock skew over both levels with the skew stage in the chain (R18e, 0.671 ns
+against 0.8), flat timing and every port budget (R18e), and plain hand-off
+constraints (`make handoff`, `make handoff-sdc-check`).
 
-Open (each in `signoff/pending` where a check stands for it; the records of
-runs R12 to R16 in `runs/` give the causes and attempts):
+Open (the records of runs R12 to R18 in `runs/` give the causes and
+attempts):
 
-* Skew over both levels: 0.989 ns against 0.8 in R16 (R12 1.412, R13
-  0.985, R15 0.985: three tree designs and the R15 leaf-split rule), a
-  listed miss. Insertion is met (5.486 ns against 5.5), but the top's own
-  earliest sinks (`u_regs.read_data_q[13]`, the `lb_rdata` registers and
-  `u_line0`'s port 0) come at 4.50 ns and `u_head2`'s registers at
-  5.486 ns; the partitions' pins are 0.2 ns apart once routed.
-  `make top-clock-leaves` on R16's final top (`runs/r16_clock_leaves.txt`)
-  lists 32 of the top's 260 clock drivers, with 381 sinks, before the
-  window's floor of 4.686 ns; the first 9 of them (53 sinks, 4.497 to
-  4.591 ns) lack 0.10 to 0.19 ns. The partitions' clock pins arrive at
-  2.688 (`u_head0`), 2.757, 2.899 and 2.903 ns (`u_head2`), and the top's
-  latest register at 5.407 ns. Bringing `u_head1`'s and `u_head2`'s pins
-  0.08 ns earlier would move the window's floor to 4.607 ns, leaving those
-  9 drivers to be delayed by at most 0.11 ns.
-  Run R17 tried a fifth way beside the chain (`make top-skew-trial`,
-  `runs/r17_skew_trial.rst`): on R16's routed top, a delay cell in front of
-  each of the top's early clock drivers, in two passes, and one driver
-  resized. The flat check then passes (skew 0.759 ns, 4.727 to 5.486 ns),
-  as do flat timing (func ss +0.226 ns, ff hold +0.078 ns), the port
-  budgets and scan shift; `core_clk_out` comes 0.206 ns after the top
-  registers' mean (R16: 0.392). The stage is not in the chain, and release
-  1.0 is built without it.
+* The partitions' clock pins are not all within 0.05 ns of one another:
+  three lie within 0.016 ns, but `u_head2`'s comes 0.128 ns early (R18e).
+  Its chain lost its only level cell, and no delay cell adds less than
+  about 0.2 ns at ss. The latest chain (`u_head3`) has no level cell, and
+  the stage does not make a chain faster by its drivers, layers or route.
 * The `record` check failed in R15 on the count of excepted endpoints (530
   against 552; R13 538), which moved from build to build; it was renewed
   after R15 and passed unchanged in R16. The count includes every antenna
@@ -134,9 +137,11 @@ runs R12 to R16 in `runs/` give the causes and attempts):
 * The partition is 2.5 times its first estimated size, so the outline is
   wider than the plan's 2.70 mm (run R03).
 * Two top and five partition mutants survive, each explained in run R02.
-* `signoff run --release` at the top was not run for release 1.0, since
-  the skew check misses; the partition's passed
-  (`runs/signoff/head_raster_release.txt`).
+* `signoff run --release` was not run for release 1.1 at either level
+  (for lack of time in the session that built it); the partition's passed
+  on release 1.0's identical netlist (`runs/signoff/head_raster_release.txt`).
+* The excepted-endpoint count can still move with the diodes on the reset
+  nets (see above); the reset bounds were not given a `-to` list.
 
 ## Building and testing
 
