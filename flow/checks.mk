@@ -7,7 +7,7 @@ FIGURES_PARTITION_ODB ?= build/head_raster/3_place.odb
 FIGURES_TOP_ODB ?= build/ouzel_hmr/4_place.odb
 
 .PHONY: checks checks-selftest check-scan-head check-scan-head-selftest check-xsim check-xsim-selftest \
-	figures figures-selftest
+	figures figures-selftest area-report area-report-selftest
 
 checks: check-scan-head check-xsim figures
 
@@ -79,3 +79,20 @@ figures-selftest:
 	@grep -q '^FIGURES FAILED' $(CHECKS)/figures_selftest.log \
 	  || { echo "figures failed without its verdict"; exit 1; }
 	@echo "figures without the top's database: $$(grep '^FIGURES FAILED' $(CHECKS)/figures_selftest.log)"
+
+# cell area by unit and kind, at synthesis and after routing
+AREA_BUILD ?= build
+AREA_OUT ?= build/reports/area
+
+area-report:
+	python3 scripts/area_report.py --build $(AREA_BUILD) --out $(AREA_OUT) --rtl-synth
+
+area-report-selftest:
+	@mkdir -p $(AREA_OUT)/selftest/head_raster $(AREA_OUT)/selftest/ouzel_hmr
+	@if python3 scripts/area_report.py --build $(AREA_OUT)/selftest --out $(AREA_OUT)/selftest/out \
+	    > $(AREA_OUT)/selftest.log 2>&1; then \
+	  echo "area report passed without databases"; exit 1; \
+	fi
+	@grep -q '^AREA REPORT FAILED: missing input file' $(AREA_OUT)/selftest.log \
+	  || { echo "area report failed without its message"; cat $(AREA_OUT)/selftest.log; exit 1; }
+	@echo "area report rejects a build folder without databases:"; cat $(AREA_OUT)/selftest.log
