@@ -34,7 +34,7 @@ define stage
 	fi
 endef
 
-SYNTH_INPUTS := flow/synth.tcl $(HEAD_SETTINGS) $(HEAD_RTL)
+SYNTH_INPUTS := flow/synth.tcl flow/abc_amap.script $(HEAD_SETTINGS) $(HEAD_RTL)
 FLOORPLAN_INPUTS := $(HEAD)/stamps/synth flow/head_raster/floorplan.tcl $(FLOW_LIB) $(HEAD_SETTINGS) $(HEAD_SDC)
 PDN_INPUTS := $(HEAD)/stamps/floorplan flow/head_raster/pdn.tcl $(FLOW_LIB) $(HEAD_SETTINGS)
 PLACE_INPUTS := $(HEAD)/stamps/pdn flow/head_raster/place.tcl $(FLOW_LIB) $(HEAD_SETTINGS) $(HEAD_SDC)

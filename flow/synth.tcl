@@ -24,12 +24,30 @@ hierarchy -check -top $top
 # and path reports keep the unit names.
 synth -top $top -run :fine -noabc -booth
 keep_hierarchy
+
+# carry chains
+# Adders and accumulators go to a submodule of each unit, so that ABC maps
+# them for delay and the rest of the unit for area. With one area mapping
+# for all, ABC turned the prefix carries into ripple chains.
+if {$synth(carry_script) ne ""} {
+  setattr -set submod {"carry"} {t:$alu} {t:$macc_v2} {t:$lcu}
+  submod
+}
 set fine [list -noabc -booth]
 if {$synth(extra_map) ne ""} {
   lappend fine -extra-map $synth(extra_map)
 }
 synth -top $top -run fine: {*}$fine
 opt -purge
+
+# clock gates
+# Every group of enable flops gets a gate in place of its hold multiplexers.
+# Their test enables are tied low here, and the floorplan joins them to the
+# scan enable.
+if {$synth(clock_gating)} {
+  clockgate -pos $synth(clock_gate_cell) GATE:CLK:GCLK -tie_lo SCE -min_net_size $synth(clock_gate_min)
+  yosys rename -enumerate -pattern enable_gate_% t:$synth(clock_gate_cell)
+}
 
 # registers
 dfflibmap -liberty $liberty {*}$dont_use
@@ -42,9 +60,6 @@ setundef -zero
 
 # logic at the slow corner
 set mapping [list -liberty $liberty {*}$dont_use]
-if {$synth(abc_script) ne ""} {
-  lappend mapping -script $synth(abc_script)
-}
 if {$synth(abc_delay_ps) ne ""} {
   set constraints $out/abc.constr
   set channel [open $constraints w]
@@ -53,7 +68,16 @@ if {$synth(abc_delay_ps) ne ""} {
   close $channel
   lappend mapping -constr $constraints -D $synth(abc_delay_ps)
 }
+if {$synth(carry_script) ne ""} {
+  abc {*}$mapping -script $synth(carry_script) *_carry
+}
+if {$synth(abc_script) ne ""} {
+  lappend mapping -script $synth(abc_script)
+}
 abc {*}$mapping
+if {$synth(carry_script) ne ""} {
+  flatten
+}
 
 # Ports stay buses, as in the RTL, for gate-level simulation against it.
 splitnets

@@ -9,21 +9,22 @@ set out $::env(OUT_DIR)
 set corners [list $design(slow) $design(fast)]
 
 flow::load $out/3_place.odb $::env(SDC)
-set_placement_padding -global -left $place(pad_sites) -right $place(pad_sites)
+# No padding in this stage: with one site a side, legalizing the balance
+# cells and hold buffers moved cells up to 395 um and cost 20 ns of setup
+# (run R20). The route stage drops it for the same reason.
+set_placement_padding -global -left 0 -right 0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # tree
-# The clock pin is on the south edge, and the synthesized clock gates stand
-# beside it, next to their enable logic. Left to the builder, the gates were
-# sinks of the register tree: the clock ran 350 um north to a root at the
-# centre, came back south to the gates at 1.25 to 1.5 ns and went north again
-# through each gate's subtree, 2.93 ns on average at ss with the SDC's input
-# drive (run R12's trials). Now a clock buffer at the pin drives the gates
-# directly and one root buffer for the ungated registers of each quadrant,
-# and the builder makes a tree below each quadrant root and each gate only.
-# The gates take the strongest gate of the family: sdlclkp_1 gave the first
-# buffer of its subtree half a nanosecond of delay. The trials gave 2.39 ns on
-# average with 90% of the registers inside 0.23 ns.
+# The clock gates stand beside their enable logic all over the block. A
+# row of pin buffers beside the clock pin drives them and one root buffer for
+# the ungated registers of each quadrant, and the builder makes a tree below
+# each quadrant root and each gate only. Left to the builder, the gates were
+# sinks of the register tree, 2.93 ns on average at ss (run R12's trials).
+# One pin buffer for the 44 gates of run R20 gave the gates their clock at
+# 1.05 ns and the registers 2.72 ns on average, and a builder's tree above the
+# gates 3.10 ns. The gates take the strongest gate of the family: sdlclkp_1
+# gave the first buffer of its subtree half a nanosecond of delay.
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster $cts(clock_gate)]
 foreach inst [$block getInsts] {
@@ -46,24 +47,29 @@ proc clock_buffer {name x y input} {
 set port_net [$block findNet $design(clock_port)]
 set clock_loads [$port_net getITerms]
 set pin_box [[lindex [[$block findBTerm $design(clock_port)] getBPins] 0] getBBox]
-set pin_net [clock_buffer clock_pin [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
-  [expr {[$pin_box yMax] + [ord::microns_to_dbu $cts(pin_buffer_offset)]}] $port_net]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {[$pin_box yMax] + [ord::microns_to_dbu $cts(pin_buffer_offset)]}]
 set core [$block getCoreArea]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+proc quadrant_of {inst} {
+  lassign [$inst getLocation] x y
+  return [expr {($x >= $::centre_x ? 1 : 0) + ($y >= $::centre_y ? 2 : 0)}]
+}
 set quadrants [dict create]
 set tree_nets {}
+set first_loads {}
 foreach iterm $clock_loads {
   set inst [$iterm getInst]
   $iterm disconnect
   if {[$inst getMaster] eq $gate_master} {
-    $iterm connect $pin_net
+    lappend first_loads [list $inst CLK]
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   } else {
-    lassign [$inst getLocation] x y
-    dict lappend quadrants [expr {($x >= $centre_x ? 1 : 0) + ($y >= $centre_y ? 2 : 0)}] $iterm
+    dict lappend quadrants [quadrant_of $inst] $iterm
   }
 }
+set gate_count [llength $first_loads]
 dict for {quadrant iterms} $quadrants {
   set sum_x 0
   set sum_y 0
@@ -73,13 +79,39 @@ dict for {quadrant iterms} $quadrants {
     incr sum_y $y
   }
   set count [llength $iterms]
-  set net [clock_buffer clock_quadrant_$quadrant [expr {$sum_x / $count}] [expr {$sum_y / $count}] $pin_net]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $cts(root_buffer)] clock_quadrant_$quadrant]
+  set net [odb::dbNet_create $block clock_quadrant_${quadrant}_net]
+  $net setSigType CLOCK
+  [$root findITerm X] connect $net
+  $root setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $root setPlacementStatus PLACED
   foreach iterm $iterms {
     $iterm connect $net
   }
   lappend tree_nets [$net getName]
+  lappend first_loads [list $root A]
 }
-puts "cts: [llength $tree_nets] trees, [dict size $quadrants] quadrant roots and [expr {[llength $tree_nets] - [dict size $quadrants]}] gates on clock_pin"
+
+# pin buffers
+# Each pin buffer drives a few gates and roots in one direction from the pin,
+# so that no first net spans the block.
+set ordered {}
+foreach load $first_loads {
+  lassign [[lindex $load 0] getLocation] x y
+  lappend ordered [list [expr {atan2($y - $pin_y, $x - $pin_x)}] {*}$load]
+}
+set ordered [lsort -real -index 0 $ordered]
+set groups [expr {int(ceil([llength $ordered] / double($cts(pin_group))))}]
+set size [expr {int(ceil([llength $ordered] / double($groups)))}]
+for {set group 0} {$group < $groups} {incr group} {
+  set x [expr {$pin_x + round(($group - ($groups - 1) / 2.0) * [ord::microns_to_dbu 11.04])}]
+  set net [clock_buffer clock_pin_$group $x $pin_y $port_net]
+  foreach entry [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+    lassign $entry angle inst pin
+    [$inst findITerm $pin] connect $net
+  }
+}
+puts "cts: [llength $tree_nets] trees, [dict size $quadrants] quadrant roots and $gate_count gates on $groups pin buffers"
 flow::connect_supplies VPWR VGND
 detailed_placement
 # The builder reads the list of nets as one string of names. No dummy loads:

@@ -48,6 +48,12 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 
+# timing repair
+# The smaller partition of run R20 left the route stage below zero at ss, so
+# setup and then hold are repaired against the extracted load.
+repair_timing -setup -setup_margin $route(setup_margin) -repair_tns 100
+repair_timing -hold -hold_margin $route(hold_margin)
+
 # clock leaves
 # Leaves of 50 registers within 100 um gave 1,009 clock pins over the 150 ps
 # slew limit at tt once routed (run R12). A leaf with more than 30

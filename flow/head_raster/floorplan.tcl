@@ -22,6 +22,37 @@ initialize_floorplan -site unithd -die_area [list 0 0 $die $die] \
   -core_area [list $margin_x $margin_y [expr {$die - $margin_x}] [expr {$die - $margin_y}]]
 source $flow::platform/make_tracks.tcl
 
+# gate test enables
+# Synthesis tied the test enables of its own clock gates low. They join the
+# scan enable here, so that gated registers shift, and a tie cell left with
+# no load goes.
+set block [ord::get_db_block]
+set scan_net [$block findNet $scan(enable)]
+set rejoined 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $synth(clock_gate_cell)} {
+    continue
+  }
+  set test_pin [$inst findITerm SCE]
+  set tie_net [$test_pin getNet]
+  if {$tie_net eq $scan_net} {
+    continue
+  }
+  $test_pin disconnect
+  $test_pin connect $scan_net
+  incr rejoined
+  set remaining [$tie_net getITerms]
+  if {[llength $remaining] == 1} {
+    set tie [[lindex $remaining 0] getInst]
+    if {[string match sky130_fd_sc_hd__conb_* [[$tie getMaster] getName]]
+        && [[$tie findITerm HI] getNet] eq "NULL"} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tie_net
+    }
+  }
+}
+puts "floorplan: $rejoined clock gate test enables joined to $scan(enable)"
+
 # scan flops
 # Flops become scan flops before placement, so placed timing sees them.
 set_dft_config -max_chains $scan(chains) -clock_mixing no_mix

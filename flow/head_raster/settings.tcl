@@ -8,7 +8,13 @@ set design(clock_port) clk
 set design(dont_use) {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 
 # synthesis
-set synth(abc_script) $::env(FLOW_HOME)/scripts/abc_area.script
+# Logic maps for area (amap), and the adders of each unit apart for delay
+# with the platform's script, whose mapping kept the prefix carries. One area
+# mapping for all gave ripple carries and -7.8 ns after placement (run R20).
+# The area script leaves buffering out, since placement removes the
+# synthesis buffers anyway.
+set synth(abc_script) [file normalize flow/abc_amap.script]
+set synth(carry_script) $::env(FLOW_HOME)/scripts/abc_area.script
 set synth(abc_delay_ps) 12900
 set synth(abc_driver) sky130_fd_sc_hd__buf_2
 set synth(abc_load_ff) 10
@@ -16,8 +22,10 @@ set synth(abc_load_ff) 10
 # buys slack since the setup products are split over two stages.
 set synth(extra_map) ""
 set synth(clock_gate_cell) sky130_fd_sc_hd__sdlclkp_1
-# Enable flops have only the slow sedfxbp as scan twin: map them to muxes
-# and plain flops, which become sdfxtp.
+set synth(clock_gating) 1
+set synth(clock_gate_min) 4
+# Enable flops have only the slow sedfxbp as scan twin, so the enables
+# become clock gates or muxes ahead of plain flops, which become sdfxtp.
 set synth(dont_use) {sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*}
 
 # floorplan
@@ -79,6 +87,8 @@ set cts(cluster_diameter) 100
 set cts(clock_gate) sky130_fd_sc_hd__sdlclkp_4
 # the pin buffer stands this far inside the south edge
 set cts(pin_buffer_offset) 8.0
+# first-level loads, gates and quadrant roots, on each pin buffer
+set cts(pin_group) 8
 set cts(hold_margin) 0.10
 # cell chains for early registers, with their delay at ss (ns)
 set cts(balance_cells) {

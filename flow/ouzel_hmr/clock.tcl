@@ -672,8 +672,9 @@ proc clock::level {entries master step tolerance rounds label} {
 
 # Clock sinks below a buffer, through buffers and clock gates, or the pin
 # itself when it is not a buffer's. Registers that moved to another leaf
-# after the tree was built count with that leaf's group.
-proc clock::sinks {top} {
+# after the tree was built count with that leaf's group. With a list of pin
+# names, only loads on such pins count.
+proc clock::sinks {top {pin_names {}}} {
   set inst [[ord::get_db_block] findInst $top]
   if {$inst eq "NULL"} {
     return [list [get_pins $top]]
@@ -694,7 +695,7 @@ proc clock::sinks {top} {
         }
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
           lappend next [$output getNet]
-        } else {
+        } elseif {[llength $pin_names] == 0 || [[$iterm getMTerm] getName] in $pin_names} {
           lappend pins [inst_pin $load [[$iterm getMTerm] getName]]
         }
       }

@@ -173,36 +173,6 @@ proc span {pins} {
   return [list $low $high]
 }
 
-# Clock sinks below a cell: register, latch, SRAM and partition clock pins,
-# through buffers and clock gates.
-proc cone {name} {
-  set block [ord::get_db_block]
-  set pins {}
-  set front [list [[[$block findInst $name] findITerm X] getNet]]
-  while {[llength $front] > 0} {
-    set next {}
-    foreach net $front {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set load [$iterm getInst]
-        set output [$load findITerm X]
-        if {$output eq "NULL"} {
-          set output [$load findITerm GCLK]
-        }
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend next [$output getNet]
-        } elseif {[[$iterm getMTerm] getName] in {CLK GATE GATE_N clk clk0 clk1}} {
-          lappend pins [clock::inst_pin $load [[$iterm getMTerm] getName]]
-        }
-      }
-    }
-    set front $next
-  }
-  return $pins
-}
-
 # Level cells, and the delay cells of an earlier pass, from a clock driver
 # up to the first cell that is not a buffer, nearest the driver first
 proc slots {name} {
@@ -501,7 +471,7 @@ foreach row [lsort -real -decreasing -index 0 $late] {
   if {[llength $group] == 0} {
     continue
   }
-  set cone_pins [cone [lindex $group end]]
+  set cone_pins [clock::sinks [lindex $group end] {CLK GATE GATE_N clk clk0 clk1}]
   if {[llength $cone_pins] == 0} {
     flow::fail "skew: no clock sink below [lindex $group end]"
   }
