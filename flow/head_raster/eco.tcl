@@ -48,12 +48,6 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 
-# timing repair
-# The smaller partition of run R20 left the route stage below zero at ss, so
-# setup and then hold are repaired against the extracted load.
-repair_timing -setup -setup_margin $route(setup_margin) -repair_tns 100
-repair_timing -hold -hold_margin $route(hold_margin)
-
 # clock leaves
 # Leaves of 50 registers within 100 um gave 1,009 clock pins over the 150 ps
 # slew limit at tt once routed (run R12). A leaf with more than 30
@@ -65,6 +59,15 @@ repair_timing -hold -hold_margin $route(hold_margin)
 set twins [flow::split_leaves clkbuf_leaf_* 30 0.21 twin]
 flow::connect_supplies VPWR VGND
 puts "eco: $twins clock leaves split"
+
+# timing repair
+# The smaller partition of run R20 left the route stage below zero at ss, so
+# setup and then hold are repaired once the leaves are split. The margin
+# covers the estimate on the rerouted nets: repaired to +0.023 ns, run R20's
+# trial ended at -0.141 ns.
+set setup_margin 0.15
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $route(hold_margin)
 
 # Only new and resized cells move. Repair marks its new buffers PLACED like
 # the routed cells, so the cells to hold come from the list taken above.
