@@ -26,11 +26,12 @@ CLOCK = "clock tree"
 ANTENNA = "antenna diodes"
 TAPS = "taps and end caps"
 FILL = "fill"
-REMOVED = "removed by repair"
+REMOVED = "removed after synthesis"
 
 NEW_NAMES = [
     ("clock tree builder", r"clkbuf_.*"),
-    ("clock stage", r"clock_balance_\d+|clock_quadrant_\d+|clock_pin|region_\d+_core_clock_\d+(_split\d+|_slew)?"
+    ("clock gate", r"enable_gate_\d+"),
+    ("clock stage", r"clock_balance_\d+|clock_quadrant_\d+|clock_pin(_\d+)?|region_\d+_core_clock_\d+(_split\d+|_slew)?"
                     r"|far_sink_leaf_\d+(_split\d+)?|repair_sink_leaf_\d+|u_head\d+_clock_\d+|sram_clock_buffer_\d+"
                     r"|\w+_u_gate_u_cell_(\d+|drive)|core_clock_root|partition_clock_root|core_clk_out_(buffer|driver)"
                     r"|register_clock_delay_\d+"),
@@ -334,9 +335,9 @@ def read_analysis(folder, liberty):
     modules, total = read_stat(os.path.join(folder, "analysis_stat.txt"), liberty)
     split = collections.defaultdict(lambda: collections.Counter())
     for name, module in modules.items():
-        match = re.search(r"_area_(arith|mux|enable)_(\d+)$", name)
+        match = re.search(r"_area_(arith|carry|mux|enable)_(\d+)$", name)
         if match:
-            kind = {"arith": ARITHMETIC, "mux": MUXES, "enable": MUXES}[match.group(1)]
+            kind = {"arith": ARITHMETIC, "carry": ARITHMETIC, "mux": MUXES, "enable": MUXES}[match.group(1)]
             split[units[match.group(2)]][kind] += module["area"]
             if match.group(1) == "enable":
                 split[units[match.group(2)]]["enable"] += module["area"]
@@ -346,7 +347,10 @@ def read_analysis(folder, liberty):
         for cell, count in module["cells"].items():
             kind = FLOPS if liberty[cell]["sequential"] else LOGIC
             split[units[name]][kind] += count * liberty[cell]["area"]
-    added = sum(sum(value for key, value in kinds.items() if key != "enable") for kinds in split.values())
+            if liberty[cell]["gate"]:
+                split[units[name]]["gates"] += count
+    added = sum(sum(value for key, value in kinds.items() if key not in ("enable", "gates"))
+                for kinds in split.values())
     if abs(added - total) > TOLERANCE * total:
         fail(f"analysis synthesis adds up to {added:.3f} um2 against its own total {total:.3f}")
     return split, total
@@ -528,7 +532,9 @@ def routed(database, flat, attributed, liberty, clock_roots):
             kind, pins = flat[plain]
             if kind not in liberty:
                 fail(f"block {plain} of the synthesized netlist is not in the database")
-            rows.append((plain, attributed[plain], REMOVED, liberty[kind]["area"], 1, "synthesized, not in the database"))
+            note = "synthesized tie cell, not in the database" if kind.startswith(PREFIX + "conb_") \
+                else "synthesized, not in the database"
+            rows.append((plain, attributed[plain], REMOVED, liberty[kind]["area"], 1, note))
     return rows, traced, marked, classes
 
 
@@ -684,7 +690,7 @@ def level_report(level, build, out, liberty, analysis, results):
                   f"{sum(routed_cells.values()) + tap_cells:,}", number(counted_total), "100.0%"])
     results.add(level, "routed", "unit", TAPS, "um2", round(taps, 3))
     text.append("")
-    text.append(format_table(f"{level}: cell area by unit (release build, synth.v and final.odb)", header, lines))
+    text.append(format_table(f"{level}: cell area by unit (synth.v and final.odb of the build folder)", header, lines))
     text.append(f"Fill, not counted: {details[(FILL, 'fill')][0]:,} cells, {details[(FILL, 'fill')][1]:,.1f} um2.")
     if level == TOP:
         blocks = collections.defaultdict(lambda: [0, 0.0])
@@ -749,7 +755,13 @@ def level_report(level, build, out, liberty, analysis, results):
                     f"synthesized logic.")
         enable = {unit: split["enable"] for unit, split in analysis[0].items() if split["enable"]}
         text.append(f"{level}: enable multiplexers in the analysis synthesis, unscaled: "
-                    + ", ".join(f"{label(unit)} {value:,.1f}" for unit, value in sorted(enable.items())))
+                    + (", ".join(f"{label(unit)} {value:,.1f}" for unit, value in sorted(enable.items())) or "none"))
+        flow_gates = collections.Counter(attributed[name] for name, (kind, pins) in flat.items()
+                                         if kind in liberty and liberty[kind]["gate"])
+        gate_units = sorted(set(flow_gates) | {unit for unit, split in analysis[0].items() if split["gates"]})
+        text.append(f"{level}: integrated clock gates in the analysis synthesis against the flow's netlist: "
+                    + (", ".join(f"{label(unit)} {analysis[0][unit]['gates']} against {flow_gates[unit]}"
+                                 for unit in gate_units) or "none in either"))
         lines = []
         for unit in rows_order:
             split = analysis[0].get(unit, collections.Counter())
@@ -774,6 +786,8 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--rtl-synth", action="store_true")
+    parser.add_argument("--levels", default=f"{PARTITION},{TOP}",
+                        help=f"comma list of the levels to report, of {PARTITION} and {TOP}")
     args = parser.parse_args()
     try:
         os.makedirs(args.out, exist_ok=True)
@@ -781,12 +795,18 @@ def main():
             if not os.environ.get(variable):
                 fail(f"{variable} is not set")
         pdk = os.environ["PDK_ROOT"]
-        levels = {PARTITION: os.path.join(ROOT, "flow", PARTITION, "settings.tcl"),
-                  TOP: os.path.join(ROOT, "flow", TOP, "settings.tcl")}
+
+        # levels
+        chosen = [name.strip() for name in args.levels.split(",") if name.strip()]
+        unknown = [name for name in chosen if name not in (PARTITION, TOP)]
+        if unknown or not chosen:
+            fail(f"--levels takes {PARTITION} and {TOP}, not '{args.levels}'")
+        levels = {level: os.path.join(ROOT, "flow", level, "settings.tcl")
+                  for level in (PARTITION, TOP) if level in chosen}
         for level in levels:
             for file in ("synth.v", "synth_stat.txt", "final.odb"):
                 need(os.path.join(args.build, level, file))
-        corner = settings_value(levels[PARTITION], "design(slow)")
+        corner = settings_value(os.path.join(ROOT, "flow", PARTITION, "settings.tcl"), "design(slow)")
         liberty = read_liberty(os.path.join(pdk, "sky130A", "libs.ref", "sky130_fd_sc_hd", "lib",
                                             f"sky130_fd_sc_hd__{corner}.lib"))
         results = Table()

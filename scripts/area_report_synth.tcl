@@ -15,6 +15,14 @@ foreach pattern [concat $design(dont_use) $synth(dont_use)] {
   lappend dont_use -dont_use $pattern
 }
 
+# Settings older than the carry split and the synthesized clock gates lack
+# these keys, and then the analysis runs the earlier recipe.
+set carry_script ""
+if {[info exists synth(carry_script)]} {
+  set carry_script $synth(carry_script)
+}
+set clock_gating [expr {[info exists synth(clock_gating)] && $synth(clock_gating)}]
+
 # read
 read_liberty -overwrite -setattr liberty_cell -lib $liberty
 set black_boxes {}
@@ -91,6 +99,9 @@ opt -full
 tee -o $out/coarse_stat.txt stat
 
 # operators and muxes into submodules
+# With a carry script, the cells that the flow moves to its carry submodule
+# get one of their own, so that ABC maps them with that script here too.
+set carry {t:$alu t:$macc_v2 t:$lcu}
 set arithmetic {t:$mul t:$macc t:$macc_v2 t:$alu t:$add t:$sub t:$neg t:$lcu t:$fa t:$pow t:$div t:$mod t:$divfloor t:$modfloor n:$auto$booth.cc* n:$auto$compressor_tree.cc*}
 set multiplexers {t:$mux t:$pmux t:$bmux t:$demux t:$shiftx t:$shift t:$shl t:$shr t:$sshl t:$sshr t:$_MUX_ t:$_MUX4_ t:$_MUX8_ t:$_MUX16_ t:$_NMUX_}
 set index 0
@@ -111,8 +122,13 @@ close $map
 # inside the group came out undriven, so wires are split into bits first.
 splitnets -driver -ports
 
-# muxes, then operators
-foreach {group selection} [list mux $multiplexers arith $arithmetic] {
+# muxes, then carry chains and other operators
+set groups [list mux $multiplexers]
+if {$carry_script ne ""} {
+  lappend groups carry $carry
+}
+lappend groups arith $arithmetic
+foreach {group selection} $groups {
   dict for {module index} $indices {
     yosys cd $module
     setattr -set submod \"area_${group}_$index\" {*}$selection
@@ -131,6 +147,12 @@ if {$synth(extra_map) ne ""} {
 }
 synth -top $top -run fine: {*}$fine
 opt -purge
+
+# clock gates, as in the flow
+if {$clock_gating} {
+  clockgate -pos $synth(clock_gate_cell) GATE:CLK:GCLK -tie_lo SCE -min_net_size $synth(clock_gate_min)
+  yosys rename -enumerate -pattern enable_gate_% t:$synth(clock_gate_cell)
+}
 
 # Enable flops become a plain flop and a mux in dfflibmap, since the enable
 # flops are not used, so the muxes are made here first and moved out.
@@ -152,9 +174,6 @@ setundef -zero
 
 # logic at the slow corner
 set mapping [list -liberty $liberty {*}$dont_use]
-if {$synth(abc_script) ne ""} {
-  lappend mapping -script $synth(abc_script)
-}
 if {$synth(abc_delay_ps) ne ""} {
   set constraints $out/abc.constr
   set channel [open $constraints w]
@@ -162,6 +181,12 @@ if {$synth(abc_delay_ps) ne ""} {
   puts $channel "set_load $synth(abc_load_ff)"
   close $channel
   lappend mapping -constr $constraints -D $synth(abc_delay_ps)
+}
+if {$carry_script ne ""} {
+  abc {*}$mapping -script $carry_script *_area_carry_*
+}
+if {$synth(abc_script) ne ""} {
+  lappend mapping -script $synth(abc_script)
 }
 abc {*}$mapping
 
