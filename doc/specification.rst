@@ -47,7 +47,7 @@ highest height.
      - ``head_raster``
      - ``u_head0`` to ``u_head3``
      - 17,000 each at ``LANES = 2``
-     - 42,700 each at ``LANES = 1`` (run R03)
+     - 32,300 each at ``LANES = 1`` (run R20; 42,700 in run R03)
 
 The first estimates come from the requirements. The corrected plan is the
 implemented size, and the reports measure against it. The partition counts
@@ -56,8 +56,11 @@ implemented size, and the reports measure against it. The partition counts
 setup's reciprocal and gradient products need more pipeline registers than the
 estimate allowed. The flow's delay-driven mapping then builds the multipliers
 and adders from many small, fast cells, which nearly doubles the count
-(42,734 cells and 300,710 um2 in run R03). The count is not a measure of area
-on its own, so the outline follows the partition's synthesized area (below).
+(42,734 cells and 300,710 um2 in run R03). Since run R20 the logic is mapped
+for area, with only the adders mapped for delay, and synthesis puts a clock
+gate in place of the hold multiplexers of every enable group, which gives
+32,258 cells and 249,594 um2. The count is not a measure of area on its own,
+so the outline follows the partition's synthesized area (below).
 
 Partition ``head_raster``
 -------------------------
@@ -529,8 +532,10 @@ chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. The APB domain's flops shift
 on ``apb_pclk`` on chain 8, so no chain crosses clocks. The top's core flops
 are spread so that the 8 core chains are about equally long.
 
-Clock gates are ``sky130_fd_sc_hd__sdlclkp`` behind the wrapper
-``clock_gate``, with their test enable driven from ``scan_en``, so every gated
+Clock gates are ``sky130_fd_sc_hd__sdlclkp``, behind the wrapper
+``clock_gate`` where the RTL gates a pipeline stage or a buffer entry, and
+added by synthesis for every group of at least four flops that share an
+enable. Every gate's test enable is driven from ``scan_en``, so every gated
 flop shifts.
 
 Verification

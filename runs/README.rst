@@ -219,6 +219,26 @@ clock tree uses ideal clocks.
      - lvs, drc, routing and antenna clean (both)
      - as R15 and R18e
      - 49de33c
+   * - R19
+     - both
+     - release 1.1's cell area by unit and kind at synthesis and after routing (``runs/r19_area_by_unit.rst``, ``make area-report``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - partition 300,710 um2 at synthesis, 369,003 routed; top's own cells 113,159 and 223,549
+     - 243f8a6
+   * - R20
+     - partition
+     - area recipe, adders apart, clock gates from synthesis; tree from a row of pin buffers without padding; ECO timing repair (``runs/r20_area_recovery.rst``); routed and finished
+     - -0.749 (flow, final)
+     - -5.53 (flow, final)
+     - +0.414 / +0.068 (flow, final)
+     - 0 (global route 60.5%)
+     - 0 detailed-route violations, 0 antenna nets (flow)
+     - 32,258 cells and 249,594 um2 at synthesis, 339,637 um2 routed, a 718.08 um square
+     - 4574011
 
 RTL freeze
 ----------

@@ -16,14 +16,31 @@ partitions along the north edge, the four line-buffer SRAMs under them, the
 four bank SRAMs along the south edge and the PLL in the south-west corner
 (a larger copy is `runs/images/ouzel_hmr_final.png`).
 
-Both levels are routed to GDS and both sign off, and every project check
-passes: release 1.1 (below) built both levels and signed them off from a
-clean checkout. The top's chain now ends with a clock skew stage (run R18),
+Release 1.1 (below) is the signed-off design: both levels are routed to GDS
+and sign off, and every project check passes. The top's chain now ends with a clock skew stage (run R18),
 which brought the skew over both levels from 0.989 ns to 0.671 ns against
 the 0.8 ns limit, with the latest flop at 5.339 ns against 5.5.
 
 The RTL is frozen at commit f113b08. Later RTL changes need a reason from a
 report, a review or a failing test.
+
+## Since release 1.1
+
+Main carries a new partition recipe that is not yet signed off. Run R19
+(`runs/r19_area_by_unit.rst`, `make area-report`) split release 1.1's area
+by unit and kind: `u_tri_setup` holds 43% of the partition, operators 43% and
+hold multiplexers of enable flops most of the rest of the logic. Run R20
+(`runs/r20_area_recovery.rst`) keeps the RTL and maps the logic for area
+with only the adders mapped for delay, and synthesis puts a clock gate in
+place of the multiplexers of every enable group. The partition is 32,258
+cells and 249,594 um2 at synthesis (release 1.1: 42,734 and 300,710), a
+718.08 um square, and 339,637 um2 after routing (369,003). Its tree stage
+now drives the gates from a row of pin buffers and runs without placement
+padding. The routed partition misses setup at ss by 0.749 ns (stage 3 to 4
+of `u_tri_setup`), so `make signoff` on main does not pass yet. On that
+partition the top's floorplan derives a die of 3082.32 x 2465.86 um
+(7.60 mm2, release 1.1 9.06 mm2); the top has not been built through its
+clock stages on it.
 
 ## Release 1.1
 
@@ -90,7 +107,8 @@ is not part of this release.
 | line and branch coverage, all runs | at least 90% | 99.2% and 98.6% (top), 99.7% and 99.0% (partition) | R07, R06 |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | R12, 9ae498c |
 | mutants caught, partition | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | R12, 22ac69a |
-| partition cells | 42,700 in the corrected plan (17,000 first estimated) | 42,734 | R03, fafae27 |
+| partition cells at synthesis | at most 34,000, the size limit (17,000 first estimated, 42,700 in the corrected plan) | 42,734 (release 1.1); 32,258 on main, not signed off | R03, fafae27; R20, 4574011 |
+| partition cell area at synthesis | | 300,710 um2 (release 1.1); 249,594 um2 on main | R03; R20, 4574011 |
 | partition utilization after routing, without taps and fill | | 0.587 of a 788.8 um square (each of four) | R12, 22ac69a |
 | top cells of its own | 14,300 in the corrected plan (11,000 first estimated) | 14,269 at synthesis | R04, cfeabfb |
 | outline | 1.25:1, about 2.70 x 2.16 mm in the plan | 3365.2 x 2692.2 um, set by the partitions' width | R04, R12 |
@@ -134,8 +152,11 @@ attempts):
   16,705 compare points, registers of `u_cell_traverse`, rest on 20,000
   random cycles (release 1.0's partition sign-off). The top's `rtl` check
   gives no such note.
-* The partition is 2.5 times its first estimated size, so the outline is
-  wider than the plan's 2.70 mm (run R03).
+* Release 1.1's partition is 2.5 times its first estimated size, so its
+  outline is wider than the plan's 2.70 mm (run R03). Main's recipe (run R20)
+  brings it to 32,258 cells, but that partition misses setup at ss by
+  0.749 ns after routing, and the top, sign-off and release 2.0 on it are
+  open.
 * Two top and five partition mutants survive, each explained in run R02.
 * `signoff run --release` was not run for release 1.1 at either level
   (for lack of time in the session that built it); the partition's passed
