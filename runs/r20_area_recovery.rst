@@ -171,9 +171,8 @@ at 77% and met2 at 74% before the diodes). The flow's variant routed
 globally at 60.5% with no overflow and detailed routing ended with no
 violation.
 
-The build of the flow's recipe through ``make head-finish`` (commit 4574011,
-with the ECO's timing repair moved after the leaf split, which is in this
-commit) gave:
+The build of the flow's recipe through ``make head-finish`` (commit 418909d,
+whose ECO repairs timing after the leaf split) gave:
 
 .. list-table::
    :header-rows: 1
@@ -218,9 +217,58 @@ back to +0.152 ns by its own estimate. After the ECO's routing the same path
 is at -0.749 ns. It is launched from ``seed[8]_reg`` at 2.500 ns and captured
 at ``correction4_q[5]_reg`` at 2.134 ns, so the gated stage 3 runs 0.37 ns
 after stage 4 on the partition's tightest path. A trial of the same recipe
-with the repair ahead of the leaf split and no margin ended at -0.141 ns. A
-second ECO round on the routed database is the next step, and after it the
-skew between the gates of ``tri_setup``'s stages 3 and 4.
+with the repair ahead of the leaf split and no margin ended at -0.141 ns.
+
+A second round of the same ECO script on the routed database (a copy of
+``5_2_eco.odb`` as its input) repaired the path to +0.170 ns by its estimate
+and ended at -0.722 ns (TNS -5.36) once routed and extracted. The repair
+resizes cells on this path against global-route estimates of the nets that
+it changes, and the routed nets come out slower, so another round does not
+close it. The stage 4 logic itself (the seed table and the product of
+``mantissa3_q`` and ``seed``) is what the area mapping made slower, and the
+ways on are to map it for delay or to balance the gates of stages 3 and 4 in
+the tree.
+
+Top on the smaller partition
+----------------------------
+
+``make top-finish`` was started on these views (the partition's timing view
+from the final database at -0.749 ns). The floorplan derives the outline
+from the abstracts as before, and the partition row still binds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - on R20's partition
+   * - partition side, um
+     - 788.80
+     - 718.08
+   * - die, um
+     - 3365.2 x 2692.2
+     - 3082.32 x 2465.86
+   * - die area, mm2
+     - 9.060
+     - 7.601
+   * - utilization after placement (flow)
+     - 57%
+     - 62%
+   * - top setup at ss after placement / after the tree, ns
+     - +0.348 / +0.252
+     - +0.781 / +0.990
+   * - mean arrival at the top's registers at ss, ns
+     - 4.741
+     - 4.493
+   * - top global route overflow
+     - 76
+     - 100
+
+The release 1.1 column is the one-run build of ``v1.1`` made beside this
+run. Pictures: the routed partition (``runs/images/head_raster_r20_final.png``)
+and the placed top (``runs/images/ouzel_hmr_r20_place.png``). The gap under the partitions grows to 205.88 um, since the SRAM rows
+keep their height. The top's later stages were still running when this
+record was written.
 
 Area by unit and kind
 ---------------------
