@@ -409,6 +409,9 @@ off both levels; every project check passes (the release record in
 clock pins are not quite level: ``u_head2``'s registers come 0.128 ns
 before the other three partitions', which lie within 0.016 ns of one
 another. Release 1.0 (commit 680d005) had 0.989 ns of skew, a listed miss.
+A clean checkout of the tag ``v1.1`` rebuilds the same netlists and layout
+in one ``make signoff`` run, and ``signoff run --release`` passes at both
+levels on it (``runs/signoff/release_1.1_one_run.txt``).
 
 Further caveats:
 

@@ -219,6 +219,16 @@ clock tree uses ideal clocks.
      - lvs, drc, routing and antenna clean (both)
      - as R15 and R18e
      - 49de33c
+   * - release 1.1, one run
+     - both
+     - a clean clone of ``v1.1``: ``make signoff`` start to end, ``make handoff``, ``make handoff-sdc-check`` and ``signoff run --release`` at both levels (``runs/signoff/release_1.1_one_run.txt``); all pass, figures identical to the first record, netlists equal, GDS equal but for time stamps
+     - +0.439 (partition), +0.420 (top) at sign-off
+     - 0 at sign-off
+     - +0.076 (partition), +0.086 (top) at sign-off
+     - as R15
+     - lvs, drc, routing and antenna clean (both)
+     - as release 1.1
+     - 49de33c
    * - R19
      - both
      - release 1.1's cell area by unit and kind at synthesis and after routing (``runs/r19_area_by_unit.rst``, ``make area-report``)

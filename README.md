@@ -45,23 +45,26 @@ its later stages, sign-off and release 2.0 are open.
 
 ## Release 1.1
 
-Release 1.1 is commit 49de33c, tagged `v1.1`. One checkout with an
-empty build folder built it, moving forward along main as the commits
-landed: the partition and the top up to its ECO at commit 9ade5f4 (whose
-files for those stages are unchanged since), the top's antenna and slew
-stages at b1c5c60, its skew stage, finish and views at df4264e, and then
-`make signoff` ran start to end at 49de33c, whose changes since df4264e are
-the renewed record and `signoff/pending`; the stamps found every build
-stage up to date. Both levels give SIGNOFF PASS (the partition 29 checks, the top
-31 checks, setup +0.420 ns and hold +0.086 ns, 246.84 mW), every project check
-passes, the skew among them (0.671 ns), and `make handoff` wrote 32 files
-whose SDC files `make handoff-sdc-check` read in a plain timer within 8.3 ps
-of the sign-off slacks. `signoff run --release` was not run.
-The record is `runs/signoff/release_1.1.txt`, with the worst paths of both
-levels and what limits them. The RTL and the partition are those of release 1.0, and the top's stages
-up to its slew stage run the same flow; the top adds the skew stage (`runs/r18_skew_stage.rst`), and the hand-off SDC files are
-written from the final databases with the reference pins and SRAM derate
-written out (`runs/signoff/handoff_sdc_plain_sta.txt`).
+Release 1.1 is commit 49de33c, tagged `v1.1`. A clean clone of the tag with
+an empty build folder ran `make signoff` start to end (05:42 to 11:18 on
+2026-12-25, `NUM_CORES=4`, `SIGNOFF_JOBS=8`), then `make handoff` (32 files)
+and `make handoff-sdc-check` (within 10 ps in all 8 sessions), and
+`signoff run --release` at both levels on what it built. Both levels give
+SIGNOFF PASS (the partition 29 checks, the top 31 checks, setup +0.420 ns
+and hold +0.086 ns, 246.84 mW), every project check passes, the skew among
+them (0.671 ns), and both `--release` runs give SIGNOFF PASS. That record is
+`runs/signoff/release_1.1_one_run.txt`. Its sign-off figures are identical
+to the first record's, its netlists and the top's database are the same
+byte for byte, and its GDS files differ only in time stamps.
+
+The first record, `runs/signoff/release_1.1.txt`, came from a checkout that
+moved along main from 9ade5f4 to 49de33c while the stages were built, and
+gives the worst paths of both levels and what limits them. The RTL and the
+partition are those of release 1.0, and the top's stages up to its slew
+stage run the same flow; the top adds the skew stage
+(`runs/r18_skew_stage.rst`), and the hand-off SDC files are written from the
+final databases with the reference pins and SRAM derate written out
+(`runs/signoff/handoff_sdc_plain_sta.txt`).
 
 ## Release 1.0
 
@@ -159,9 +162,6 @@ attempts):
   0.749 ns after routing, and the top, sign-off and release 2.0 on it are
   open.
 * Two top and five partition mutants survive, each explained in run R02.
-* `signoff run --release` was not run for release 1.1 at either level
-  (for lack of time in the session that built it); the partition's passed
-  on release 1.0's identical netlist (`runs/signoff/head_raster_release.txt`).
 * The excepted-endpoint count can still move with the diodes on the reset
   nets (see above); the reset bounds were not given a `-to` list.
 
