@@ -241,7 +241,7 @@ clock tree uses ideal clocks.
      - 243f8a6
    * - R20
      - partition
-     - area recipe, adders apart, clock gates from synthesis; tree from a row of pin buffers without padding; ECO timing repair (``runs/r20_area_recovery.rst``); routed and finished; a second ECO round -0.722 ns; the top on it to global route, die 3082.32 x 2465.86 um
+     - area recipe, adders apart, clock gates from synthesis; tree from a row of pin buffers without padding; ECO timing repair (``runs/r20_area_recovery.rst``); routed and finished; a second ECO round -0.722 ns; the top on it routed (die 3082.32 x 2465.86 um), its ECO's second pass stopped on DRT-0352
      - -0.749 (flow, final)
      - -5.53 (flow, final)
      - +0.414 / +0.068 (flow, final)

@@ -267,8 +267,17 @@ from the abstracts as before, and the partition row still binds:
 The release 1.1 column is the one-run build of ``v1.1`` made beside this
 run. Pictures: the routed partition (``runs/images/head_raster_r20_final.png``)
 and the placed top (``runs/images/ouzel_hmr_r20_place.png``). The gap under the partitions grows to 205.88 um, since the SRAM rows
-keep their height. The top's later stages were still running when this
-record was written.
+keep their height.
+
+The top then routed with no detailed-route violation. Its ECO's first pass
+started at +0.452 ns setup at ss and +0.047 ns hold at ff, split 26 clock
+buffers, added 304 slew cells and needed four antenna rounds (617 nets over
+the ratio after its first route, 6 at the end). The second pass stopped in
+detailed routing with DRT-0352 (input route guides are congested). The
+narrower die leaves less room for the diodes and repair cells at the top,
+where global routing already reported an overflow of 100 (release 1.1:
+76), so the top's routing resources are the next item after the partition's
+setup miss.
 
 Area by unit and kind
 ---------------------

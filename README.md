@@ -39,9 +39,9 @@ now drives the gates from a row of pin buffers and runs without placement
 padding. The routed partition misses setup at ss by 0.749 ns (stage 3 to 4
 of `u_tri_setup`), so `make signoff` on main does not pass yet. On that
 partition the top's floorplan derives a die of 3082.32 x 2465.86 um
-(7.60 mm2, release 1.1 9.06 mm2). The top's flow on it reached global
-routing within this run's record (setup +0.089 ns at ss, overflow 100), and
-its later stages, sign-off and release 2.0 are open.
+(7.60 mm2, release 1.1 9.06 mm2). The top's flow on it routed, but its ECO's
+second pass stopped on congested route guides (DRT-0352), so its later
+stages, sign-off and release 2.0 are open.
 
 ## Release 1.1
 
