@@ -61,8 +61,15 @@ strip with the previous one when ``0 < dY <= 64`` (up to 4 rows). Any other
 header, the first header after a reset, after the head is enabled and after a
 discard, and a header that arrives before the 512th point of the previous
 profile, start a new strip: that profile forms no triangles and is counted in
-``STRIP_BREAKS``. Point beats after the 512th, and point beats before the
-first header after reset, enable or discard, are accepted and dropped.
+``STRIP_BREAKS``. Point beats after the 512th are accepted and dropped.
+
+A reset, a discard or a cycle with ``cfg_enable`` low (as registered at the
+pin) starts a restart, which lasts until the next header is transferred. Each
+beat belongs to the restart state of the edge at which it is transferred.
+Point beats transferred during a restart are accepted and dropped and write
+no cell, so a profile cut by a low ``cfg_enable`` ends at the last point
+transferred before ``in_ready`` fell. Beats transferred before that edge,
+including one taken at the last edge with ``in_ready`` high, drain as usual.
 
 Within a strip the base row is ``B = Yp >> 4`` (modulo 4096). Vertex
 ``y`` is counted from ``B`` in sixteenths of a row: previous-profile points
@@ -287,7 +294,9 @@ partition is idle with ``cfg_enable`` low. The watermark is past row ``r``
 when ``(low_row - r) mod 4096`` lies in 1 to 2047.
 
 ``idle`` is high when the partition holds no beat, point pair, triangle or
-cell, including a held cell, and no cell is being sent.
+cell, including a held cell, and no cell is being sent. A beat is held from
+the edge at which it is transferred, so a beat that waits on the port with
+``in_ready`` low does not keep ``idle`` low.
 
 Control
 ~~~~~~~

@@ -52,44 +52,50 @@ module profile_in (
   localparam int BEAT_DEPTH = 4;
   localparam int PAIR_DEPTH = 4;
 
-  // pin registers
-  logic        pin_valid_q;
-  logic        pin_ready_q;
-  logic [31:0] pin_data_q;
-  logic        pin_header_q;
-  logic [29:0] rdata_q;
-
-  always_ff @(posedge clk) begin
-    pin_data_q   <= in_data;
-    pin_header_q <= in_header;
-    rdata_q      <= {lb_rdata[31], lb_rdata[28:0]};
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pin_valid_q <= 1'b0;
-      pin_ready_q <= 1'b0;
-    end else begin
-      pin_valid_q <= in_valid;
-      pin_ready_q <= in_ready & !discard;
-    end
-  end
-
-  logic beat_push;
-  assign beat_push = pin_valid_q & pin_ready_q & !discard;
-
-  // restart tag for the first header after reset, enable or discard
+  // Restart state: set by reset, a low enable or a discard, and cleared by
+  // the next header transferred. Each beat is tagged with the state before
+  // its own transfer, so a beat taken in the last cycle of in_ready keeps
+  // tag 0 and drains, and every point after the restart is dropped.
+  logic transfer;
   logic restart_q;
+
+  assign transfer = in_valid & in_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       restart_q <= 1'b1;
     end else if (discard | !enable) begin
       restart_q <= 1'b1;
-    end else if (beat_push & pin_header_q) begin
+    end else if (transfer & in_header) begin
       restart_q <= 1'b0;
     end
   end
+
+  // pin registers
+  logic        pin_valid_q;
+  logic [31:0] pin_data_q;
+  logic        pin_header_q;
+  logic        pin_tag_q;
+  logic [29:0] rdata_q;
+
+  always_ff @(posedge clk) begin
+    pin_data_q   <= in_data;
+    pin_header_q <= in_header;
+    pin_tag_q    <= restart_q;
+    rdata_q      <= {lb_rdata[31], lb_rdata[28:0]};
+  end
+
+  // only transferred beats, so a beat left waiting on the port is not held
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pin_valid_q <= 1'b0;
+    end else begin
+      pin_valid_q <= transfer & !discard;
+    end
+  end
+
+  logic beat_push;
+  assign beat_push = pin_valid_q & !discard;
 
   // beat buffer
   logic [33:0] beat_mem [BEAT_DEPTH];
@@ -102,7 +108,7 @@ module profile_in (
 
   always_ff @(posedge clk) begin
     if (beat_push) begin
-      beat_mem[beat_wr_q] <= {restart_q, pin_header_q, pin_data_q};
+      beat_mem[beat_wr_q] <= {pin_tag_q, pin_header_q, pin_data_q};
     end
   end
 
@@ -155,7 +161,7 @@ module profile_in (
   logic        take_drop;
 
   assign beat_ready  = (beat_count_q != 3'd0) & !point_phase_q;
-  assign point_live  = active_q & !index_q[9];
+  assign point_live  = active_q & !index_q[9] & !head_tag;
   assign take_header = beat_ready & head_is_header & (slots_q != 3'd0);
   assign take_read   = beat_ready & !head_is_header & point_live & (slots_q != 3'd0);
   assign take_drop   = beat_ready & !head_is_header & !point_live;
