@@ -420,12 +420,21 @@ is still sent.
 Flush
 ~~~~~
 
-A write of 1 to ``FLUSH`` starts a flush. The top waits until every enabled
-head is idle, then takes as its target the watermark that lies furthest ahead
-of ``band_base`` among enabled heads with ``low_row_valid`` high. Every row
-before the target retires, with idle heads holding no row, and then
-``FLUSH_DONE`` is set. The sources are expected to be stopped during a flush.
-With no enabled head, or none with a valid watermark, the flush ends at once.
+A write of 1 to ``FLUSH`` starts a flush, and the sources are expected to be
+stopped while it runs. During the flush an idle head holds no row, and a busy
+head holds rows as in section "Retirement". A watermark counts for the flush
+when its head is enabled, its ``low_row_valid`` is high and it is past
+``band_base``. As long as a counting watermark exists, row ``band_base``
+retires when its in-flight count is zero and no head holds it. A head that
+stopped early therefore does not stop the band while another head still
+holds cells beyond it.
+
+The flush ends, and ``FLUSH_DONE`` is set, once every enabled head is idle,
+no counting watermark is left, no row is retiring and the row output holds
+no beat. Every row before the furthest watermark has then left, its last beat
+taken by the sink. With no enabled head, or none with a counting watermark,
+the flush ends as soon as the enabled heads are idle and the row output is
+empty. A ``START_ROW`` write during a flush ends it without ``FLUSH_DONE``.
 
 APB registers
 -------------

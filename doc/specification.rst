@@ -214,6 +214,16 @@ merge pipeline, so forwarding covers the clear too. ``band_base`` advances and
 the counter is reused only after the last word has been written to 0, however
 long ``row_ready`` stays low.
 
+A flush is a busy flag, not a fixed target. While it is set, an idle head
+releases every row, so the band passes the watermark of a head that stopped
+early even while another head waits with cells beyond the band. As the band
+moves, the waiting head sends its cells, goes idle and moves its own
+watermark, and the flush follows it. The flush ends when every enabled head
+is idle, no enabled watermark lies ahead of ``band_base``, no row is retiring,
+and the output FIFO and the output register are empty. Ending on the last
+zero write would leave up to 9 beats of the last row inside the block while
+``row_ready`` is low.
+
 Bank clear and start row
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -5,7 +5,7 @@
 // cell of it is in flight and no head can still send one; its words are read,
 // sent out and zeroed through the bank pipelines, and band_base moves on only
 // after the last zero write. A flush lets idle heads release their rows up to
-// the furthest watermark.
+// the furthest watermark and ends when the last of those rows has left.
 module row_retire #(
   parameter int OUT_DEPTH = 4
 ) (
@@ -169,6 +169,8 @@ module row_retire #(
   end
 
   // which heads release the oldest row
+  logic [3:0] watermark_past;
+  logic [3:0] watermark_ahead;
   logic [3:0] release_normal;
   logic [3:0] release_flush;
   logic       row_empty;
@@ -176,83 +178,45 @@ module row_retire #(
   always_comb begin
     for (int head = 0; head < 4; head++) begin
       logic [11:0] ahead;
-      ahead                = low_row[head] - band_base_q;
-      release_normal[head] = (!head_enable[head] && head_is_idle[head]) ||
-                             (low_row_valid[head] && ahead != 12'd0 && !ahead[11]);
-      release_flush[head]  = release_normal[head] || head_is_idle[head];
+      ahead                 = low_row[head] - band_base_q;
+      watermark_past[head]  = low_row_valid[head] && ahead != 12'd0 && !ahead[11];
+      watermark_ahead[head] = head_enable[head] && watermark_past[head];
+      release_normal[head]  = (!head_enable[head] && head_is_idle[head]) || watermark_past[head];
+      release_flush[head]   = release_normal[head] || head_is_idle[head];
     end
   end
 
   assign row_empty = (in_flight[band_base_q[2:0]] == 6'd0);
 
-  // flush
-  typedef enum logic [1:0] {
-    FLUSH_IDLE,
-    FLUSH_WAIT,
-    FLUSH_SCAN,
-    FLUSH_RETIRE
-  } flush_state_t;
+  // Flush: while it runs, idle heads hold no row, so rows retire up to the
+  // furthest watermark even while a busy head waits beyond the band. It ends
+  // once every enabled head is idle, no watermark lies ahead of band_base,
+  // and the last beat has been taken from the row output.
+  logic flush_q;
+  logic flush_done_q;
+  logic flush_ahead;
+  logic flush_end;
+  logic retiring_q;
+  logic output_empty;
 
-  flush_state_t flush_state;
-  logic [1:0]   scan_head;
-  logic [11:0]  target_row;
-  logic         target_valid;
-  logic         flush_done_q;
-  logic         target_ahead;
-  logic         retiring_q;
-
-  always_comb begin
-    logic [11:0] target_distance;
-    target_distance = target_row - band_base_q;
-    target_ahead    = target_valid && target_distance != 12'd0 && !target_distance[11];
-  end
+  assign flush_ahead = (watermark_ahead != 4'h0);
+  assign flush_end   = flush_q && !flush_ahead && (head_is_idle | ~head_enable) == 4'hF &&
+                       !retiring_q && output_empty;
 
   always_ff @(posedge clk) begin
     if (!rst_n || discard_q) begin
-      flush_state  <= FLUSH_IDLE;
+      flush_q      <= 1'b0;
       flush_done_q <= 1'b0;
-      target_valid <= 1'b0;
-      scan_head    <= '0;
     end else if (flush_start) begin
-      flush_state  <= FLUSH_WAIT;
+      flush_q      <= 1'b1;
       flush_done_q <= 1'b0;
-      target_valid <= 1'b0;
-    end else begin
-      case (flush_state)
-        FLUSH_WAIT: begin
-          scan_head <= '0;
-          if ((head_is_idle | ~head_enable) == 4'hF) begin
-            flush_state <= FLUSH_SCAN;
-          end
-        end
-        FLUSH_SCAN: begin
-          logic [11:0] candidate;
-          logic [11:0] current;
-          candidate = low_row[scan_head] - band_base_q;
-          current   = target_row - band_base_q;
-          if (head_enable[scan_head] && low_row_valid[scan_head] && !candidate[11] &&
-              (!target_valid || candidate > current)) begin
-            target_row   <= low_row[scan_head];
-            target_valid <= 1'b1;
-          end
-          scan_head <= scan_head + 2'd1;
-          if (scan_head == 2'd3) begin
-            flush_state <= FLUSH_RETIRE;
-          end
-        end
-        FLUSH_RETIRE: begin
-          if (!target_ahead && !retiring_q) begin
-            flush_state  <= FLUSH_IDLE;
-            flush_done_q <= 1'b1;
-          end
-        end
-        default: begin
-        end
-      endcase
+    end else if (flush_end) begin
+      flush_q      <= 1'b0;
+      flush_done_q <= 1'b1;
     end
   end
 
-  assign flush_busy = (flush_state != FLUSH_IDLE);
+  assign flush_busy = flush_q;
   assign flush_done = flush_done_q;
 
   // retirement
@@ -267,9 +231,11 @@ module row_retire #(
   logic       issue;
   logic [$clog2(OUT_DEPTH):0] out_fill;
 
+  assign output_empty = (out_fill == '0) && !row_valid;
+
   assign retire_start = band_valid_q && !retiring_q && row_empty &&
                         ((head_enable != 4'h0 && release_normal == 4'hF) ||
-                         (flush_state == FLUSH_RETIRE && target_ahead && release_flush == 4'hF));
+                         (flush_q && flush_ahead && release_flush == 4'hF));
 
   assign issue = retiring_q && !issued[6] && !retire_issue_q &&
                  ({1'b0, out_fill} + {1'b0, pending} < 4'(OUT_DEPTH));
