@@ -75,10 +75,11 @@ module clock_reset (
   assign core_in_reset_apb = !core_running_apb;
   assign apb_in_reset_core = !apb_running_core;
 
-  // lock status for APB_STATUS
+  // Lock status for APB_STATUS, with no reset so that it follows the lock
+  // through an APB reset and is right in the first access after it.
   sync_bit u_lock_status_sync (
     .clk   (apb_clk),
-    .rst_n (apb_rst_n),
+    .rst_n (1'b1),
     .d     (pll_lock),
     .q     (pll_locked_apb)
   );
