@@ -117,11 +117,12 @@ set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks apb_clk]
 
 # core and APB crossings
-# Every path from APB to core ends at a synchronizer's first stage, at a reset
-# synchronizer, or at a register that loads handshake data held stable since
-# before its request was synchronized. One core period bounds each of them.
+# Every path from APB to core ends at a synchronizer's first stage, at the
+# clear of the APB reset catch pair, or at a register that loads handshake
+# data held stable since before its request was synchronized. One core period
+# bounds each of them.
 set_max_delay $period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
-# The same bound covers the acknowledge, the read data and the reset from core to APB.
+# The same bound covers the acknowledge, the read data and the clear of the core reset catch pair.
 set_max_delay $period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # The clocks are asynchronous and these data are synchronized or held, so no hold check applies.
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]

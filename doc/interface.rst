@@ -540,15 +540,35 @@ Resets
 synchronizer, whose output resets the core flops synchronously. During a core
 reset, and until the bank clear after it ends, ``headN_ready`` and
 ``row_valid`` are low. A core reset restores every core register to its reset
-value and discards all data in flight. An APB access to a core register that
-starts while ``CORE_RESET`` reads 1, or that is pending when it rises, ends at
-once with ``pslverr`` high and read data 0.
+value and discards all data in flight.
+
+Each domain sees the other's reset at edges of its own clock only. The APB
+domain takes the core reset through two stages after the reset has been
+caught, so ``CORE_RESET`` reads 1 in every ``APB_STATUS`` read whose first
+cycle starts at or after the third rising edge of ``apb_pclk`` after ``rst_n``
+falls. A loss of lock asserts the core reset two or three ``ref_clk`` edges
+after ``lock`` falls, and the same count then applies. ``CORE_RESET`` reads 0
+again in every read whose first cycle starts at or after the fifth rising edge
+of ``apb_pclk`` after the core reset synchronizer releases.
+
+An APB access to a core register that starts while ``CORE_RESET`` reads 1
+ends in its first access cycle with ``pslverr`` high and read data 0. One that
+is pending when ``CORE_RESET`` rises ends in the same way one cycle later, so
+its ``pready`` and ``pslverr`` rise at the latest at the fourth rising edge of
+``apb_pclk`` after ``rst_n`` falls. A pending access whose acknowledge
+arrives before ``CORE_RESET`` rises completes normally. After a core reset the
+core performs no request that was raised before it, and it performs every
+access at most once.
 
 ``apb_presetn`` resets the APB domain alone, through its own synchronizer.
 While it is low ``apb_pready`` is low and no transfer is accepted. The core's
-configuration and the data path are not affected. Both ends of the handshake
-are cleared by either domain's reset, which reaches the other domain through a
-synchronizer, so neither reset leaves a request or acknowledge behind.
+configuration and the data path are not affected. The core sees the APB reset
+from the second or third ``core_clk`` edge after ``apb_presetn`` falls until
+the fourth or fifth after the APB reset synchronizer releases, and performs no
+access in that time. A cut access has been applied whole before it, or is not
+applied at all, and the acknowledge of an applied one falls as the request
+falls. ``PLL_LOCK`` and ``CORE_RESET`` are not reset by ``apb_presetn``, so
+they read true values in the first access after an APB reset.
 
 In test mode (``test_mode`` high) the reset synchronizers are bypassed and the
 PLL passes ``ref_clk`` through.

@@ -246,6 +246,29 @@ without reset, which are loaded only when both ends of the handshake are idle.
 An access cut by either reset therefore completes with the values it started
 with or has no effect, and never writes a half-loaded word into the core.
 
+Each reset reaches the other domain through a catch pair and a synchronizer
+in ``clock_reset``. The reset clears its catch pair at once, so even a reset
+shorter than a cycle of the other clock is held until that clock has taken
+it, and a two-stage synchronizer without reset samples the pair. The APB
+flops that use ``CORE_RESET`` and the core flops that use the APB reset thus
+see it change at an edge of their own clock, and a write cannot reach some
+configuration flops and miss others. The two handshake synchronizers and the
+lock status synchronizer have no reset either. Each side therefore sees the
+other's true level through its own reset, and ``PLL_LOCK`` is right in the
+first access after an APB reset.
+
+The APB side holds the request high only while it waits for the
+acknowledge and lowers it in every other state, so a request flop that
+missed a clear is put right at the next edge. It drops the request when
+``CORE_RESET`` rises. A core reset clears the acknowledge while the request
+may still be up, so the core end takes a request only after it has seen the
+request low since the reset. That flag is cleared at once by the reset,
+because the core clock stops when the PLL loses lock and the synchronous
+reset then arrives only after the clock restarts. An APB reset drops the
+request, and the core end lowers its acknowledge as usual. No request is
+performed twice, and none is left waiting for an acknowledge that will not
+come.
+
 Bank load
 ---------
 
@@ -324,13 +347,14 @@ bypassed, so the reset pins control the flops directly during scan.
    * - core (``rst_n`` low or ``lock`` low)
      - every core register to its reset value, all data in flight discarded,
        ``headN_ready`` and ``row_valid`` low until the bank clear after it
-       ends, core-register accesses end with ``pslverr``, the handshake's
-       APB end cleared through a synchronizer
+       ends, core-register accesses end with ``pslverr``, a request raised
+       before the reset not performed
      - the APB domain, so ``ID`` and ``APB_STATUS`` stay readable and
        ``CORE_RESET`` reads 1
    * - APB (``apb_presetn`` low)
      - the APB domain, ``apb_pready`` low and no transfer accepted, the
-       handshake's core end cleared through a synchronizer
+       request dropped and no core access performed until the core has seen
+       the reset end
      - the core's configuration and the whole data path
    * - both
      - as a core reset, with the APB domain restarting on its own

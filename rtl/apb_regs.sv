@@ -3,8 +3,10 @@
 // ID and APB_STATUS are answered in the APB domain. Every other defined
 // register lives in the core domain and is reached through a four-phase
 // request and acknowledge handshake, with the address and data held in APB
-// flops that change only while both ends are idle. Either reset clears both
-// ends, and an access that meets a core reset ends at once with pslverr.
+// flops that change only while both ends are idle. Each reset arrives from
+// the other domain already synchronized. An access that meets a core reset
+// ends with pslverr, and the core never performs a request left from before
+// its own reset.
 module apb_regs (
   // APB domain
   input  logic        apb_clk,
@@ -63,16 +65,19 @@ module apb_regs (
   logic [15:0] hold_wdata;
   logic [31:0] read_data_q;
 
+  // Neither synchronizer is reset, so that each end sees the other's true
+  // level through its own reset and never takes a cleared stage for a
+  // finished handshake.
   sync_bit u_req_sync (
     .clk   (clk),
-    .rst_n (core_arst_n),
+    .rst_n (1'b1),
     .d     (xfer_req),
     .q     (xfer_req_core)
   );
 
   sync_bit u_ack_sync (
     .clk   (apb_clk),
-    .rst_n (apb_rst_n),
+    .rst_n (1'b1),
     .d     (xfer_ack),
     .q     (xfer_ack_apb)
   );
@@ -123,6 +128,9 @@ module apb_regs (
     end
   end
 
+  // The request is high only while the access waits for its acknowledge and
+  // is cleared again in every other state, so a request flop that missed a
+  // clear is put right at the next edge.
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
       apb_state <= APB_IDLE;
@@ -131,6 +139,7 @@ module apb_regs (
       pready_q  <= 1'b0;
       pslverr   <= 1'b0;
     end else begin
+      xfer_req <= 1'b0;
       case (apb_state)
         APB_IDLE: begin
           if (psel) begin
@@ -165,17 +174,17 @@ module apb_regs (
         end
         APB_WAIT_ACK: begin
           if (core_in_reset) begin
-            xfer_req  <= 1'b0;
             prdata    <= '0;
             pslverr   <= 1'b1;
             pready_q  <= 1'b1;
             apb_state <= APB_RESPOND;
           end else if (xfer_ack_apb) begin
-            xfer_req  <= 1'b0;
             prdata    <= read_data_q;
             pslverr   <= 1'b0;
             pready_q  <= 1'b1;
             apb_state <= APB_RESPOND;
+          end else begin
+            xfer_req <= 1'b1;
           end
         end
         default: begin
@@ -193,13 +202,27 @@ module apb_regs (
   // to keep the slave from completing a transfer while in reset.
   assign pready = pready_q && apb_rst_n;
 
-  // core side of the access
+  // Core side of the access. A core reset clears the acknowledge while the
+  // request may still be up, so after the reset the core takes a request
+  // only once it has seen the request low. The flag is cleared at once by
+  // the reset, because the core clock stops when the PLL loses lock and the
+  // synchronous reset then arrives only after the clock has restarted. An
+  // APB reset drops the request, and the acknowledge then falls as usual.
+  logic request_low_seen;
   logic access;
 
-  assign access = xfer_req_core && !xfer_ack && !apb_in_reset;
+  always_ff @(posedge clk or negedge core_arst_n) begin
+    if (!core_arst_n) begin
+      request_low_seen <= 1'b0;
+    end else if (!xfer_req_core) begin
+      request_low_seen <= 1'b1;
+    end
+  end
+
+  assign access = xfer_req_core && !xfer_ack && request_low_seen && !apb_in_reset;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || apb_in_reset) begin
+    if (!rst_n) begin
       xfer_ack <= 1'b0;
     end else if (access) begin
       xfer_ack <= 1'b1;

@@ -54,21 +54,40 @@ module clock_reset (
     .rst_n     (apb_rst_n)
   );
 
-  // each reset seen from the other domain
+  // Each reset seen from the other domain. The catch pair is cleared by the
+  // foreign reset, so even a short reset is held until the pair's own clock
+  // has taken it, and a second synchronizer samples the pair. Every flop that
+  // uses the result therefore sees it change only at its own clock edge.
+  logic core_running_catch;
   logic core_running_apb;
+  logic apb_running_catch;
   logic apb_running_core;
 
-  sync_bit u_core_reset_sync (
+  sync_bit u_core_reset_catch (
     .clk   (apb_clk),
     .rst_n (core_arst_n),
     .d     (1'b1),
+    .q     (core_running_catch)
+  );
+
+  sync_bit u_core_reset_sync (
+    .clk   (apb_clk),
+    .rst_n (1'b1),
+    .d     (core_running_catch),
     .q     (core_running_apb)
+  );
+
+  sync_bit u_apb_reset_catch (
+    .clk   (core_clk),
+    .rst_n (apb_rst_n),
+    .d     (1'b1),
+    .q     (apb_running_catch)
   );
 
   sync_bit u_apb_reset_sync (
     .clk   (core_clk),
-    .rst_n (apb_rst_n),
-    .d     (1'b1),
+    .rst_n (1'b1),
+    .d     (apb_running_catch),
     .q     (apb_running_core)
   );
 

@@ -73,9 +73,15 @@ reason = "APB reset pin, asserted at once and released through the APB reset syn
 
 [[crossing]]
 scheme = "reset"
-from = ["u_clock_reset.lock_ref_reg", "u_clock_reset.u_core_reset.stage2_q", "u_clock_reset.u_apb_reset.stage2_q"]
+from = ["u_clock_reset.lock_ref_reg"]
 modes = ["func"]
-reason = "each domain's reset, and the lock that releases the core reset, enter the other domain only through the clear of a synchronizer"
+reason = "the synchronized lock reaches the core domain only at the clear of the core reset synchronizer, whose output rises only at core clock edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_reset.u_core_reset.stage2_q", "u_clock_reset.u_apb_reset.stage2_q"]
+modes = ["func"]
+reason = "each domain's reset reaches the other domain only at the clear of a catch pair, and a two-stage synchronizer without reset samples that pair, so every flop that uses the reset there sees it change at an edge of its own clock"
 
 [[crossing]]
 scheme = "synchroniser"
