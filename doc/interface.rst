@@ -61,8 +61,15 @@ strip with the previous one when ``0 < dY <= 64`` (up to 4 rows). Any other
 header, the first header after a reset, after the head is enabled and after a
 discard, and a header that arrives before the 512th point of the previous
 profile, start a new strip: that profile forms no triangles and is counted in
-``STRIP_BREAKS``. Point beats after the 512th, and point beats before the
-first header after reset, enable or discard, are accepted and dropped.
+``STRIP_BREAKS``. Point beats after the 512th are accepted and dropped.
+
+A reset, a discard or a cycle with ``cfg_enable`` low (as registered at the
+pin) starts a restart, which lasts until the next header is transferred. Each
+beat belongs to the restart state of the edge at which it is transferred.
+Point beats transferred during a restart are accepted and dropped and write
+no cell, so a profile cut by a low ``cfg_enable`` ends at the last point
+transferred before ``in_ready`` fell. Beats transferred before that edge,
+including one taken at the last edge with ``in_ready`` high, drain as usual.
 
 Within a strip the base row is ``B = Yp >> 4`` (modulo 4096). Vertex
 ``y`` is counted from ``B`` in sixteenths of a row: previous-profile points
@@ -287,7 +294,9 @@ partition is idle with ``cfg_enable`` low. The watermark is past row ``r``
 when ``(low_row - r) mod 4096`` lies in 1 to 2047.
 
 ``idle`` is high when the partition holds no beat, point pair, triangle or
-cell, including a held cell, and no cell is being sent.
+cell, including a held cell, and no cell is being sent. A beat is held from
+the edge at which it is transferred, so a beat that waits on the port with
+``in_ready`` low does not keep ``idle`` low.
 
 Control
 ~~~~~~~
@@ -411,12 +420,21 @@ is still sent.
 Flush
 ~~~~~
 
-A write of 1 to ``FLUSH`` starts a flush. The top waits until every enabled
-head is idle, then takes as its target the watermark that lies furthest ahead
-of ``band_base`` among enabled heads with ``low_row_valid`` high. Every row
-before the target retires, with idle heads holding no row, and then
-``FLUSH_DONE`` is set. The sources are expected to be stopped during a flush.
-With no enabled head, or none with a valid watermark, the flush ends at once.
+A write of 1 to ``FLUSH`` starts a flush, and the sources are expected to be
+stopped while it runs. During the flush an idle head holds no row, and a busy
+head holds rows as in section "Retirement". A watermark counts for the flush
+when its head is enabled, its ``low_row_valid`` is high and it is past
+``band_base``. As long as a counting watermark exists, row ``band_base``
+retires when its in-flight count is zero and no head holds it. A head that
+stopped early therefore does not stop the band while another head still
+holds cells beyond it.
+
+The flush ends, and ``FLUSH_DONE`` is set, once every enabled head is idle,
+no counting watermark is left, no row is retiring and the row output holds
+no beat. Every row before the furthest watermark has then left, its last beat
+taken by the sink. With no enabled head, or none with a counting watermark,
+the flush ends as soon as the enabled heads are idle and the row output is
+empty. A ``START_ROW`` write during a flush ends it without ``FLUSH_DONE``.
 
 APB registers
 -------------
@@ -522,15 +540,35 @@ Resets
 synchronizer, whose output resets the core flops synchronously. During a core
 reset, and until the bank clear after it ends, ``headN_ready`` and
 ``row_valid`` are low. A core reset restores every core register to its reset
-value and discards all data in flight. An APB access to a core register that
-starts while ``CORE_RESET`` reads 1, or that is pending when it rises, ends at
-once with ``pslverr`` high and read data 0.
+value and discards all data in flight.
+
+Each domain sees the other's reset at edges of its own clock only. The APB
+domain takes the core reset through two stages after the reset has been
+caught, so ``CORE_RESET`` reads 1 in every ``APB_STATUS`` read whose first
+cycle starts at or after the third rising edge of ``apb_pclk`` after ``rst_n``
+falls. A loss of lock asserts the core reset two or three ``ref_clk`` edges
+after ``lock`` falls, and the same count then applies. ``CORE_RESET`` reads 0
+again in every read whose first cycle starts at or after the fifth rising edge
+of ``apb_pclk`` after the core reset synchronizer releases.
+
+An APB access to a core register that starts while ``CORE_RESET`` reads 1
+ends in its first access cycle with ``pslverr`` high and read data 0. One that
+is pending when ``CORE_RESET`` rises ends in the same way one cycle later, so
+its ``pready`` and ``pslverr`` rise at the latest at the fourth rising edge of
+``apb_pclk`` after ``rst_n`` falls. A pending access whose acknowledge
+arrives before ``CORE_RESET`` rises completes normally. After a core reset the
+core performs no request that was raised before it, and it performs every
+access at most once.
 
 ``apb_presetn`` resets the APB domain alone, through its own synchronizer.
 While it is low ``apb_pready`` is low and no transfer is accepted. The core's
-configuration and the data path are not affected. Both ends of the handshake
-are cleared by either domain's reset, which reaches the other domain through a
-synchronizer, so neither reset leaves a request or acknowledge behind.
+configuration and the data path are not affected. The core sees the APB reset
+from the second or third ``core_clk`` edge after ``apb_presetn`` falls until
+the fourth or fifth after the APB reset synchronizer releases, and performs no
+access in that time. A cut access has been applied whole before it, or is not
+applied at all, and the acknowledge of an applied one falls as the request
+falls. ``PLL_LOCK`` and ``CORE_RESET`` are not reset by ``apb_presetn``, so
+they read true values in the first access after an APB reset.
 
 In test mode (``test_mode`` high) the reset synchronizers are bypassed and the
 PLL passes ``ref_clk`` through.
