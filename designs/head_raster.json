@@ -51,7 +51,7 @@
       "+test=corereset,coretraffic,corerelease,coreassert",
       "+test=apbreset,apbrelease,apbassert",
       "+test=samecells",
-      "+test=tworow",
+      "+test=tworow,angles,anglesalone",
       "+test=halfrow",
       "+test=startrow"
     ],

@@ -52,7 +52,7 @@
       "+test=corereset,coretraffic,corerelease,coreassert",
       "+test=apbreset,apbrelease,apbassert",
       "+test=samecells",
-      "+test=tworow",
+      "+test=tworow,angles,anglesalone",
       "+test=halfrow",
       "+test=startrow"
     ],

@@ -236,6 +236,31 @@ def disable_case():
     return case
 
 
+# Heads that see the belt from different angles
+
+ANGLE_OFFSETS = (2, 7, 11, 14)
+
+
+def angles_case(name, heads, profiles=24, start_row=2200):
+    """Every point valid, one a column, at a fixed sub-column offset per head
+    plus up to half a column of jitter, one row of advance a profile."""
+    scene = Scene()
+    streams = [[], [], [], []]
+    for n in heads:
+        rng = random.Random(2200 + n)
+        beats = []
+        for k in range(profiles):
+            y = 16 * (start_row + k) + 8
+            points = []
+            for i in range(POINTS):
+                x = min(8191, 16 * i + ANGLE_OFFSETS[n] + rng.randint(0, 8))
+                height = scene.height(x / 16.0, y / 16.0) + 30 * n - 45 + rng.randint(-40, 40)
+                points.append((x, max(1, min(0xFFFF, int(round(height)))), 1))
+            beats.extend(profile_beats(y, points))
+        streams[n] = beats
+    return Case(name, streams, start_row, 3000)
+
+
 def all_cases():
     return [
         workload_case("workload", 20),
@@ -256,6 +281,8 @@ def all_cases():
         closedrow_case(),
         partial_heads_case("afterreset", (0, 4, 8, 12), 4, 0, 13, step_limit=0xFFFF),
         flushhold_case(),
+        angles_case("angles", (0, 1, 2, 3)),
+        angles_case("anglesalone", (0,)),
     ]
 
 

@@ -27,6 +27,7 @@ module head_sources
   int     accepted [4];
   int     headers [4];
   longint first_header_cycle [4];
+  longint fourth_header_cycle [4];
   longint last_point_cycle [4];
   longint cycle = 0;
   logic [31:0] random_state [4];
@@ -51,6 +52,7 @@ module head_sources
       accepted[h] = 0;
       headers[h] = 0;
       first_header_cycle[h] = -1;
+      fourth_header_cycle[h] = -1;
       last_point_cycle[h] = -1;
       random_state[h] = 32'd1;
       gap[h] = 0;
@@ -127,6 +129,7 @@ module head_sources
       accepted[h] = 0;
       headers[h] = 0;
       first_header_cycle[h] = -1;
+      fourth_header_cycle[h] = -1;
       last_point_cycle[h] = -1;
       stopped[h] = 1'b0;
       finished[h] = (length[h] == 0);
@@ -223,6 +226,8 @@ module head_sources
           if (header_q) begin
             if (headers[h] == 0)
               first_header_cycle[h] = cycle;
+            if (headers[h] == 3)
+              fourth_header_cycle[h] = cycle;
             headers[h]++;
           end else begin
             last_point_cycle[h] = cycle;

@@ -790,6 +790,26 @@ module ouzel_tb;
     return int'(worst);
   endfunction
 
+  // Worst head's mean core cycles per profile from the fourth header
+  // accepted to the last point accepted, which leaves out the start of the
+  // band and the first strips.
+  function automatic int steady_profile_cycles();
+    real worst;
+    real mean;
+    worst = 0.0;
+    for (int h = 0; h < 4; h++) begin
+      if (u_sources.headers[h] < 4 || u_sources.last_point_cycle[h] < 0)
+        continue;
+      mean = real'(u_sources.last_point_cycle[h] - u_sources.fourth_header_cycle[h] + 1) /
+             real'(u_sources.headers[h] - 3);
+      $display("head %0d: %0d profiles from the fourth header on, %0.1f core cycles a profile", h,
+               u_sources.headers[h] - 3, mean);
+      if (mean > worst)
+        worst = mean;
+    end
+    return int'(worst);
+  endfunction
+
   // Runs
 
   // One case from configuration to counters. Every run that streams ends
@@ -1963,6 +1983,10 @@ module ouzel_tb;
         band_ready = 1'b1;
         plan.push_back("startrow");
       end
+      "angles", "anglesalone": begin
+        u_sink.set_ready_mode(READY_HIGH, seed);
+        plan.push_back(test_name);
+      end
       default:
         plan.push_back(test_name);
     endcase
@@ -1984,6 +2008,16 @@ module ouzel_tb;
     end
     if (test_name == "tworow")
       $display("FIGURE tworow_profile_cycles %0d", profile_cycles());
+
+    // rate with every point valid and sub-column offsets per head
+    if (test_name == "angles" || test_name == "anglesalone") begin
+      int cycles;
+      cycles = steady_profile_cycles();
+      $display("FIGURE %s_profile_cycles %0d", test_name, cycles);
+      if (cycles > PROFILE_CYCLES_LIMIT)
+        fail($sformatf("%s: %0d core cycles a profile from the fourth header on, expected at most %0d",
+                       test_name, cycles, PROFILE_CYCLES_LIMIT));
+    end
     if (test_name == "rowhold" && u_sink.hold_cycles < 3000)
       fail($sformatf("row_ready was held low for only %0d cycles: too few rows for the holds",
                      u_sink.hold_cycles));
