@@ -46,8 +46,8 @@
       "+test=stalls +seed=1",
       "+test=steps",
       "+test=wrap",
-      "+test=rowhold",
-      "+test=disable",
+      "+test=rowhold,flushtail,flushapart",
+      "+test=disable,enablerise,disabledbeat",
       "+test=corereset,coretraffic,corerelease,coreassert",
       "+test=apbreset,apbrelease,apbassert",
       "+test=samecells",

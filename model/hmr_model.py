@@ -169,6 +169,7 @@ class Head:
         self.orphan_points = 0
         self.extra_points = 0
         self.beats = 0
+        self.restarted = False
 
     def beat(self, header, data):
         if header:
@@ -176,6 +177,11 @@ class Head:
         else:
             self.point(data)
         self.beats += 1
+
+    def restart(self):
+        """Enable again after a disable: points before the next header are
+        dropped, and that header starts a new strip."""
+        self.restarted = True
 
     def header(self, y):
         last = self.current
@@ -187,15 +193,16 @@ class Head:
             dy = (y - last.y) % 65536
             unwrapped = last.y_unwrapped + (dy + 32768) % 65536 - 32768
             limit = MAX_STRIP_DY + (1 if PERTURB["strip_limit"] else 0)
-            strip = 0 < dy <= limit and last.points >= POINTS
+            strip = 0 < dy <= limit and last.points >= POINTS and not self.restarted
             self.previous_y = last.y
             self.previous_unwrapped = last.y_unwrapped
+        self.restarted = False
         self.current = Profile(y, unwrapped, strip, self.beats)
         self.profiles.append(self.current)
 
     def point(self, data):
         profile = self.current
-        if profile is None:
+        if profile is None or self.restarted:
             self.orphan_points += 1
             return
         if profile.points >= POINTS:
@@ -286,13 +293,15 @@ def classify_cells(head, start_row, closed=None):
     return written, late
 
 
-def run(streams, start_row, head_enable, step_limit, flush, truncate=(None,) * 4, closed=None):
+def run(streams, start_row, head_enable, step_limit, flush, truncate=(None,) * 4, closed=None,
+        resume=False):
     """Expected rows and counters for one case.
 
     streams holds four lists of (header, data) beats, truncate the number of
     beats after which a head is cut off and disabled (None for never), and
     closed is None or (head, row, first_beat, last_beat) as classify_cells
-    takes it, with row unwrapped.
+    takes it, with row unwrapped. With resume, a head that is cut off is
+    enabled again and takes the rest of its stream.
     Returns a dict with rows (list of (row, 512 heights)), the four counter
     lists and per-head statistics.
     """
@@ -302,9 +311,13 @@ def run(streams, start_row, head_enable, step_limit, flush, truncate=(None,) * 4
         if not (head_enable >> n) & 1:
             assert not beats, f"head {n} has beats but is not enabled"
             continue
-        if truncate[n] is not None:
-            beats = beats[:truncate[n]]
         head = Head(step_limit, start_row)
+        if truncate[n] is not None:
+            for header, data in beats[:truncate[n]]:
+                head.beat(header, data)
+            if resume:
+                head.restart()
+            beats = beats[truncate[n]:] if resume else []
         for header, data in beats:
             head.beat(header, data)
         heads[n] = head
@@ -322,7 +335,8 @@ def run(streams, start_row, head_enable, step_limit, flush, truncate=(None,) * 4
             grid[key] = max(grid.get(key, 0), height)
 
     # final band
-    active = [h for n, h in enumerate(heads) if h is not None and truncate[n] is None]
+    active = [h for n, h in enumerate(heads)
+              if h is not None and (truncate[n] is None or resume)]
     marks = [h.profiles[-1].watermark for h in active if h.profiles]
     if not active:
         end = start_row

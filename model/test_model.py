@@ -304,8 +304,33 @@ def test_late_cells():
     check(len(result["rows"]) == 13, f"late case rows {len(result['rows'])}")
 
 
+# Enable again in mid-profile
+
+def test_restart():
+    xs = even_xs(4)
+    cut = profile(1616, xs)
+    head = Head(0xFFFF, 100)
+    feed(head, profile(1600, xs))
+    feed(head, cut[:201])
+    head.restart()
+    feed(head, cut[201:])
+    feed(head, profile(1632, xs))
+    feed(head, profile(1648, xs))
+    strips = [p.strip for p in head.profiles]
+    columns = sorted({c for c, _row, _h in head.profiles[1].cells})
+    check(strips == [False, True, False, True], f"strips around an enable {strips}")
+    check(head.orphan_points == POINTS - 200, f"{head.orphan_points} points dropped after the enable")
+    check(columns == list(range(199)), f"cut profile wrote columns {columns[:2]} to {columns[-2:]}")
+
+    # the head sets the flush target once it is enabled again
+    beats = profile(1600, xs) + cut + profile(1648, xs) + profile(1664, xs)
+    result = hmr_model.run([beats, [], [], []], 100, 1, 0xFFFF, True, (201, None, None, None),
+                           resume=True)
+    check(result["end_row"] == 104, f"flush target {result['end_row']} after an enable")
+
+
 TESTS = [test_reciprocal, test_saturation, test_plane, test_edge_sides, test_moved_centre, test_box, test_shared_edges, test_fan,
-         test_halfrow, test_strip_rule, test_row_wrap, test_masking, test_late_cells]
+         test_halfrow, test_strip_rule, test_row_wrap, test_masking, test_late_cells, test_restart]
 
 
 def run_all():

@@ -20,6 +20,7 @@ module head_sources
   int     position [4];
   int     stop_after [4];
   int     pause_at [4];
+  longint pause_until [4];
   bit     running [4];
   bit     finished [4];
   bit     stopped [4];
@@ -29,6 +30,7 @@ module head_sources
   longint first_header_cycle [4];
   longint fourth_header_cycle [4];
   longint last_point_cycle [4];
+  longint taken_cycle [4];
   longint cycle = 0;
   logic [31:0] random_state [4];
   int     gap [4];
@@ -46,6 +48,7 @@ module head_sources
       position[h] = 0;
       stop_after[h] = -1;
       pause_at[h] = -1;
+      pause_until[h] = -1;
       running[h] = 1'b0;
       finished[h] = 1'b1;
       stopped[h] = 1'b0;
@@ -126,6 +129,7 @@ module head_sources
       position[h] = 0;
       stop_after[h] = -1;
       pause_at[h] = -1;
+      pause_until[h] = -1;
       accepted[h] = 0;
       headers[h] = 0;
       first_header_cycle[h] = -1;
@@ -144,6 +148,21 @@ module head_sources
     single_cycle[h] = when;
     single_fired[h] = -1;
     single_armed[h] = 1'b1;
+  endfunction
+
+  // Take back a beat offered with offer_single that was not taken.
+  function automatic void withdraw_single(input int h);
+    single_armed[h] = 1'b0;
+    single_offered[h] = 1'b0;
+  endfunction
+
+  // Go on with a stream that stop_after ended.
+  function automatic void resume(input int h);
+    stop_after[h] = -1;
+    pause_at[h] = -1;
+    pause_until[h] = -1;
+    stopped[h] = 1'b0;
+    finished[h] = (position[h] >= length[h]);
   endfunction
 
   // Drop every stream at once, as on a core reset.
@@ -223,6 +242,7 @@ module head_sources
         end
 
         if (fire) begin
+          taken_cycle[h] = fire_cycle;
           if (header_q) begin
             if (headers[h] == 0)
               first_header_cycle[h] = cycle;
@@ -249,7 +269,7 @@ module head_sources
           idle_data();
         end else if (valid_q && !fire) begin
           // hold the offered beat
-        end else if (position[h] == pause_at[h]) begin
+        end else if (position[h] == pause_at[h] && (pause_until[h] < 0 || cycle < pause_until[h])) begin
           valid_q = 1'b0;
           idle_data();
         end else if (gap[h] > 0) begin

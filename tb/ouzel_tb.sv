@@ -10,6 +10,7 @@ module ouzel_tb;
   localparam int    ERROR_LIMIT = 40;
   localparam int    STALL_LIMIT = 40000;
   localparam int    PROFILE_CYCLES_LIMIT = 1100;
+  localparam int    FLAG_RESUME = 2;
 
   // clocks, resets and test pins
   realtime ref_period = 40.0;
@@ -580,10 +581,19 @@ module ouzel_tb;
     logic [3:0] enabled;
     logic [31:0] status;
 
+    if (test_case.flags[FLAG_RESUME])
+      for (int h = 0; h < 4; h++)
+        if (test_case.truncate[h] != NO_CHECK)
+          probe_enable_fall(h);
+
     u_sources.start(gaps, seed);
     if (test_case.closed_row != NO_CHECK)
       fork
         hold_closed_row();
+      join_none
+    if (test_name == "disabledbeat")
+      fork
+        disable_with_beat_waiting();
       join_none
     for (int h = 0; h < 4; h++)
       if (test_case.truncate[h] != NO_CHECK) begin
@@ -592,6 +602,8 @@ module ouzel_tb;
           u_sources.finished[h] = 1'b1;
           u_sources.stopped[h] = 1'b1;
         end
+        if (test_case.flags[FLAG_RESUME])
+          u_sources.pause_at[h] = int'(test_case.truncate[h]) - 1;
       end
     enabled = ctrl_value;
     last_progress = core_cycles;
@@ -602,6 +614,10 @@ module ouzel_tb;
       wait_core(16);
       if (test_name == "apbreset")
         apb_reset_in_traffic();
+      if (test_case.flags[FLAG_RESUME])
+        for (int h = 0; h < 4; h++)
+          if (enabled[h] && u_sources.pause_at[h] >= 0 && u_sources.accepted[h] == u_sources.pause_at[h])
+            disable_at_edge(h, enabled);
       for (int h = 0; h < 4; h++)
         if (u_sources.stopped[h] && enabled[h]) begin
           enabled[h] = 1'b0;
@@ -706,13 +722,20 @@ module ouzel_tb;
 
     end_row = 12'(test_case.start_row + test_case.rows);
     if (test_case.flags[0]) begin
+      if (test_name == "flushtail") begin
+        u_sink.hold_after_beat = u_sink.expected_beats - 8;
+        u_sink.hold_after_cycles = 3000;
+      end
       write_register(ADDR_FLUSH, 32'h1);
       if (hold_rows_until_flush)
         release_rows_after_flush();
 
       // Every row before the target has left before FLUSH_DONE rises, so the
       // read that first shows it must show the case's last row retired.
-      wait_status_value(32'h4, 32'h4, "flush", 200000, value);
+      wait_status_value(32'h4, 32'h4, $sformatf("case %s: FLUSH_DONE expected with BAND_BASE %0d",
+                                                test_case.name, end_row), 200000, value);
+      if (test_name == "flushtail")
+        check_flush_beats_taken(value);
       if (value[27:16] != end_row)
         fail($sformatf("case %s: STATUS %h at FLUSH_DONE: BAND_BASE is %0d, expected %0d", test_case.name,
                        value, value[27:16], end_row));
@@ -1205,6 +1228,151 @@ module ouzel_tb;
                          h, lead, DISCARD_TRIES));
       $display("discard edge: counters checked for a header on every head %0d cycles before ready fell", lead);
     end
+  endtask
+
+  // Enable that rises in mid-profile. A probe finds the cycle, counted from
+  // the APB setup phase of a CTRL write that clears the head's bit, in which
+  // its ready falls. In the case the head pauses before its last beat ahead
+  // of the cut, which is then offered so that it is taken one cycle before
+  // that fall and must still drain. The head is enabled again 3,000 cycles
+  // after the write, and the rest of its profile must be dropped.
+  localparam int RISE_DELAY = 3000;
+
+  longint enable_fall [4];
+
+  task automatic write_ctrl_watched(input logic [3:0] value, output longint start);
+    for (int h = 0; h < 4; h++)
+      ready_fell[h] = -1;
+    fork
+      set_ctrl(value);
+      begin
+        @(posedge apb_psel);
+        start = u_sources.cycle;
+        watch_discard = 1'b1;
+      end
+    join
+    wait_core(8);
+    watch_discard = 1'b0;
+  endtask
+
+  task automatic probe_enable_fall(input int h);
+    logic [3:0] value;
+    longint start;
+    // an idle bus and handshake, as for the write in the case
+    value = ctrl_value;
+    wait_core(200);
+    write_ctrl_watched(value & ~(4'h1 << h), start);
+    if (ready_fell[h] < 0)
+      abandon($sformatf("head %0d ready in every cycle after a CTRL write that clears its HEAD_EN bit", h));
+    enable_fall[h] = ready_fell[h] - start;
+    set_ctrl(value);
+    $display("enable edge: head %0d ready falls %0d core cycles after the APB setup phase of a CTRL write",
+             h, enable_fall[h]);
+  endtask
+
+  task automatic disable_at_edge(input int h, inout logic [3:0] enabled);
+    longint start;
+    longint ahead;
+    int     beat;
+
+    // let the head drain what it took before the pause, with the bus idle
+    wait_core(200);
+    beat = u_sources.pause_at[h];
+    enabled[h] = 1'b0;
+    for (int i = 0; i < 4; i++)
+      ready_fell[i] = -1;
+    fork
+      set_ctrl(enabled);
+      begin
+        @(posedge apb_psel);
+        start = u_sources.cycle;
+        watch_discard = 1'b1;
+        u_sources.pause_until[h] = start + enable_fall[h] - 1;
+      end
+    join
+    wait_core(8);
+    watch_discard = 1'b0;
+    if (ready_fell[h] < 0)
+      abandon($sformatf("head %0d ready in every cycle after the CTRL write that clears its HEAD_EN bit", h));
+    if (u_sources.accepted[h] != beat + 1)
+      abandon($sformatf("head %0d: beat %0d not taken before ready fell %0d cycles after the APB setup phase (%0d in the probe), so the bench cannot place it",
+                        h, beat, ready_fell[h] - start, enable_fall[h]));
+    ahead = ready_fell[h] - u_sources.taken_cycle[h];
+    if (ahead != 1)
+      fail($sformatf("head %0d: beat %0d taken %0d cycles before ready fell, not 1, so the bench did not place it at the edge",
+                     h, beat, ahead));
+    $display("head %0d disabled at core cycle %0d, its beat %0d taken %0d cycle before ready fell", h,
+             core_cycles, beat, ahead);
+
+    while (u_sources.cycle < start + RISE_DELAY)
+      wait_core(1);
+    enabled[h] = 1'b1;
+    set_ctrl(enabled);
+    u_sources.resume(h);
+    $display("head %0d enabled again at core cycle %0d, its stream goes on at beat %0d", h, core_cycles,
+             u_sources.position[h]);
+  endtask
+
+  // Beat waiting on the port of a disabled head. Once head 0's stream has
+  // ended and drained, its HEAD_EN bit is cleared and the next header is
+  // left on its port with valid high. A beat that was never transferred is
+  // not held, so head 0 must read idle and hold no row, and the other heads
+  // must go on.
+  task automatic disable_with_beat_waiting();
+    logic [31:0] value;
+    logic [15:0] next_y;
+    longint start;
+
+    wait (u_sources.finished[0]);
+    wait_status(32'h10, 32'h10, "head 0 idle at the end of its stream", STALL_LIMIT);
+    set_ctrl(ctrl_value & 4'hE);
+    next_y = u_sources.beats[0][15:0] + 16'(16 * u_sources.headers[0]);
+    u_sources.offer_single(0, u_sources.cycle, {1'b1, 16'd0, next_y});
+    $display("head 0 disabled at core cycle %0d with the header of Y %0d waiting on its port", core_cycles,
+             next_y);
+
+    start = core_cycles;
+    do begin
+      read_status(value);
+    end while (value[8:4] != 5'b0_0001 && core_cycles - start < 2000);
+    if (value[4] != 1'b1 || value[8] != 1'b0)
+      fail($sformatf("head 0 disabled and drained with a header waiting on head0_data: STATUS %h %0d core cycles on, HEAD_IDLE bit 0 is %b and LOW_ROW_VALID bit 0 is %b, expected 1 and 0",
+                     value, core_cycles - start, value[4], value[8]));
+  endtask
+
+  // Core reset with a header offered on every head port. After the reset
+  // and its clear no head is enabled and nothing has been transferred, so
+  // every head is idle and so is the top.
+  task automatic reset_with_beats_offered();
+    logic [31:0] value;
+
+    for (int h = 0; h < 4; h++)
+      u_sources.offer_single(h, u_sources.cycle, {1'b1, 16'd0, 16'(16 * 900 + 4 * h)});
+    wait_core(16);
+    pulse_core_reset();
+    wait_core_reset(1'b0, 400);
+    core_in_reset = 1'b0;
+    step_limit_value = 16'hFFFF;
+    start_row_value = 12'd0;
+    wait_status(32'h1, 32'h0, "clear after the core reset with headers offered", 4000);
+    wait_core(64);
+    read_status(value);
+    if (value[7:3] != 5'b1111_1)
+      fail($sformatf("STATUS %h after a core reset and its clear with a header waiting on every head port and no head enabled: HEAD_IDLE %b and IDLE %b, expected 1111 and 1",
+                     value, value[7:4], value[3]));
+    for (int h = 0; h < 4; h++)
+      u_sources.withdraw_single(h);
+    wait_core(4);
+  endtask
+
+  // Flush that ends while the last row waits at the output. row_ready is
+  // held low for 3,000 cycles once beat 120 of the last row before the
+  // target has been taken, and the STATUS read that first shows FLUSH_DONE
+  // must find every row beat before the target taken.
+  task automatic check_flush_beats_taken(input logic [31:0] value);
+    if (u_sink.received < u_sink.expected_beats)
+      fail($sformatf("case %s: STATUS %h shows FLUSH_DONE with %0d of the %0d row beats before the flush target taken, expected FLUSH_DONE only after the last one",
+                     test_case.name, value, u_sink.received, u_sink.expected_beats));
   endtask
 
   // APB reset alone in mid-traffic, once on an idle bus at a third of the
@@ -1987,6 +2155,15 @@ module ouzel_tb;
         u_sink.set_ready_mode(READY_HIGH, seed);
         plan.push_back(test_name);
       end
+      "enablerise", "flushapart", "flushtail": begin
+        u_sink.set_ready_mode(READY_HIGH, seed);
+        plan.push_back(test_name);
+      end
+      "disabledbeat": begin
+        u_sink.set_ready_mode(READY_HIGH, seed);
+        reset_with_beats_offered();
+        plan.push_back("disabledbeat");
+      end
       default:
         plan.push_back(test_name);
     endcase
@@ -2018,6 +2195,11 @@ module ouzel_tb;
         fail($sformatf("%s: %0d core cycles a profile from the fourth header on, expected at most %0d",
                        test_name, cycles, PROFILE_CYCLES_LIMIT));
     end
+    if (test_name == "disabledbeat")
+      u_sources.withdraw_single(0);
+    if (test_name == "flushtail" && u_sink.hold_after_beat >= 0)
+      fail($sformatf("flushtail: row_ready was never held, beat %0d of the rows did not leave during the flush",
+                     u_sink.hold_after_beat));
     if (test_name == "rowhold" && u_sink.hold_cycles < 3000)
       fail($sformatf("row_ready was held low for only %0d cycles: too few rows for the holds",
                      u_sink.hold_cycles));

@@ -32,6 +32,11 @@ module row_sink
   longint hold_cycles = 0;
   bit     force_low = 1'b0;
 
+  // one hold of row_ready after a chosen beat
+  int     hold_after_beat = -1;
+  int     hold_after_cycles = 0;
+  int     hold_once_left = 0;
+
   // state of the previous sample, for the hold rule
   bit          stalled = 1'b0;
   logic [63:0] stalled_data;
@@ -177,6 +182,10 @@ module row_sink
         total_beats++;
         if (ready_mode == READY_HOLD && !accept_none)
           start_hold();
+        if (hold_after_beat >= 0 && received == hold_after_beat + 1) begin
+          hold_once_left = hold_after_cycles;
+          hold_after_beat = -1;
+        end
       end
 
       @(posedge clk);
@@ -200,6 +209,11 @@ module row_sink
 
   function automatic void drive_ready();
     if (force_low) begin
+      row_ready = 1'b0;
+      return;
+    end
+    if (hold_once_left > 0) begin
+      hold_once_left--;
       row_ready = 1'b0;
       return;
     end
