@@ -51,8 +51,8 @@
       "+test=corereset,coretraffic,corerelease,coreassert",
       "+test=apbreset,apbrelease,apbassert",
       "+test=samecells",
-      "+test=tworow,angles,anglesalone",
-      "+test=halfrow",
+      "+test=tworow",
+      "+test=halfrow,angles,anglesalone",
       "+test=startrow"
     ],
     "timescale": "1ns/1ps"

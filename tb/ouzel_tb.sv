@@ -1334,7 +1334,7 @@ module ouzel_tb;
     start = core_cycles;
     do begin
       read_status(value);
-    end while (value[8:4] != 5'b0_0001 && core_cycles - start < 2000);
+    end while (!(value[4] && !value[8]) && core_cycles - start < 2000);
     if (value[4] != 1'b1 || value[8] != 1'b0)
       fail($sformatf("head 0 disabled and drained with a header waiting on head0_data: STATUS %h %0d core cycles on, HEAD_IDLE bit 0 is %b and LOW_ROW_VALID bit 0 is %b, expected 1 and 0",
                      value, core_cycles - start, value[4], value[8]));
