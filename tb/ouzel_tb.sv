@@ -733,7 +733,8 @@ module ouzel_tb;
       // Every row before the target has left before FLUSH_DONE rises, so the
       // read that first shows it must show the case's last row retired.
       wait_status_value(32'h4, 32'h4, $sformatf("case %s: FLUSH_DONE expected with BAND_BASE %0d",
-                                                test_case.name, end_row), 200000, value);
+                                                test_case.name, end_row),
+                        (test_name == "flushapart") ? 20000 : 200000, value);
       if (test_name == "flushtail")
         check_flush_beats_taken(value);
       if (value[27:16] != end_row)
