@@ -1347,6 +1347,8 @@ module ouzel_tb;
   task automatic reset_with_beats_offered();
     logic [31:0] value;
 
+    if (ctrl_value != 4'h0)
+      set_ctrl(4'h0);
     for (int h = 0; h < 4; h++)
       u_sources.offer_single(h, u_sources.cycle, {1'b1, 16'd0, 16'(16 * 900 + 4 * h)});
     wait_core(16);
