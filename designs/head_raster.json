@@ -46,13 +46,13 @@
       "+test=stalls +seed=1",
       "+test=steps",
       "+test=wrap",
-      "+test=rowhold",
-      "+test=disable",
+      "+test=rowhold,flushtail,flushapart",
+      "+test=disable,enablerise,disabledbeat",
       "+test=corereset,coretraffic,corerelease,coreassert",
       "+test=apbreset,apbrelease,apbassert",
       "+test=samecells",
       "+test=tworow",
-      "+test=halfrow",
+      "+test=halfrow,angles,anglesalone",
       "+test=startrow"
     ],
     "timescale": "1ns/1ps"

@@ -20,6 +20,7 @@ module head_sources
   int     position [4];
   int     stop_after [4];
   int     pause_at [4];
+  longint pause_until [4];
   bit     running [4];
   bit     finished [4];
   bit     stopped [4];
@@ -27,7 +28,9 @@ module head_sources
   int     accepted [4];
   int     headers [4];
   longint first_header_cycle [4];
+  longint fourth_header_cycle [4];
   longint last_point_cycle [4];
+  longint taken_cycle [4];
   longint cycle = 0;
   logic [31:0] random_state [4];
   int     gap [4];
@@ -45,12 +48,14 @@ module head_sources
       position[h] = 0;
       stop_after[h] = -1;
       pause_at[h] = -1;
+      pause_until[h] = -1;
       running[h] = 1'b0;
       finished[h] = 1'b1;
       stopped[h] = 1'b0;
       accepted[h] = 0;
       headers[h] = 0;
       first_header_cycle[h] = -1;
+      fourth_header_cycle[h] = -1;
       last_point_cycle[h] = -1;
       random_state[h] = 32'd1;
       gap[h] = 0;
@@ -124,9 +129,11 @@ module head_sources
       position[h] = 0;
       stop_after[h] = -1;
       pause_at[h] = -1;
+      pause_until[h] = -1;
       accepted[h] = 0;
       headers[h] = 0;
       first_header_cycle[h] = -1;
+      fourth_header_cycle[h] = -1;
       last_point_cycle[h] = -1;
       stopped[h] = 1'b0;
       finished[h] = (length[h] == 0);
@@ -141,6 +148,21 @@ module head_sources
     single_cycle[h] = when;
     single_fired[h] = -1;
     single_armed[h] = 1'b1;
+  endfunction
+
+  // Take back a beat offered with offer_single that was not taken.
+  function automatic void withdraw_single(input int h);
+    single_armed[h] = 1'b0;
+    single_offered[h] = 1'b0;
+  endfunction
+
+  // Go on with a stream that stop_after ended.
+  function automatic void resume(input int h);
+    stop_after[h] = -1;
+    pause_at[h] = -1;
+    pause_until[h] = -1;
+    stopped[h] = 1'b0;
+    finished[h] = (position[h] >= length[h]);
   endfunction
 
   // Drop every stream at once, as on a core reset.
@@ -220,9 +242,12 @@ module head_sources
         end
 
         if (fire) begin
+          taken_cycle[h] = fire_cycle;
           if (header_q) begin
             if (headers[h] == 0)
               first_header_cycle[h] = cycle;
+            if (headers[h] == 3)
+              fourth_header_cycle[h] = cycle;
             headers[h]++;
           end else begin
             last_point_cycle[h] = cycle;
@@ -244,7 +269,7 @@ module head_sources
           idle_data();
         end else if (valid_q && !fire) begin
           // hold the offered beat
-        end else if (position[h] == pause_at[h]) begin
+        end else if (position[h] == pause_at[h] && (pause_until[h] < 0 || cycle < pause_until[h])) begin
           valid_q = 1'b0;
           idle_data();
         end else if (gap[h] > 0) begin
