@@ -49,7 +49,7 @@
       "+test=rowhold",
       "+test=disable",
       "+test=corereset,coretraffic,corerelease,coreassert",
-      "+test=apbreset,apbrelease,apbassert",
+      "+test=apbreset,apbrelease,apbassert,apblock",
       "+test=samecells",
       "+test=tworow",
       "+test=halfrow",

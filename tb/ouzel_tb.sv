@@ -1914,6 +1914,78 @@ module ouzel_tb;
     check_after_apb_reset();
   endtask
 
+  // PLL_LOCK after an APB reset. An APB reset leaves the PLL locked, so
+  // every APB_STATUS read after one must show PLL_LOCK. Each reset lasts 20
+  // to 120 ns and ends 0 to 7 half periods of apb_pclk before the read
+  // starts, once with the core running and once with the core in reset.
+  localparam int      LOCK_RESET_LENGTHS = 6;
+  localparam int      LOCK_READ_OFFSETS = 8;
+  localparam realtime APB_HALF_PERIOD = 20.0;
+
+  task automatic lock_status_reads(input bit core_held);
+    logic [31:0] value;
+    bit      slverr;
+    bit      completed;
+    realtime length;
+    realtime start;
+    realtime released;
+    string   values;
+    string   missed;
+    string   core;
+
+    if (core_held)
+      core = "in reset";
+    else
+      core = "running";
+    for (int l = 0; l < LOCK_RESET_LENGTHS; l++) begin
+      length = 20.0 * real'(l + 1);
+      values = "";
+      missed = "";
+      for (int k = 0; k < LOCK_READ_OFFSETS; k++) begin
+        // the read starts 1 ns after a rising edge, ten cycles on
+        @(posedge apb_pclk);
+        #1;
+        start = $realtime + 400.0;
+        released = start - APB_HALF_PERIOD * real'(k);
+        #(released - length - $realtime);
+        apb_presetn = 1'b0;
+        #(length);
+        apb_presetn = 1'b1;
+        #(start - $realtime);
+        u_apb.mark_aligned();
+        u_apb.transfer(1'b0, ADDR_APB_STATUS, '0, value, slverr, completed);
+        if (!completed)
+          abandon($sformatf("APB_STATUS read starting %0d half periods after an APB reset of %0.0f ns did not complete",
+                            k, length));
+        values = {values, $sformatf(" %h", value[3:0])};
+        if (slverr || value[1] !== 1'b1)
+          missed = {missed, $sformatf(" %0d", k)};
+      end
+      $display("PLL_LOCK after an APB reset of %0.0f ns with the core %s: APB_STATUS%s in reads 0 to %0d half periods after it",
+               length, core, values, LOCK_READ_OFFSETS - 1);
+      if (missed != "")
+        fail($sformatf("APB_STATUS reads starting%s half periods after an APB reset of %0.0f ns with the PLL locked and the core %s show PLL_LOCK clear or pslverr (reads%s), expected %h in every read",
+                       missed, length, core, values, {30'd0, 1'b1, core_held}));
+    end
+  endtask
+
+  task automatic apb_reset_lock_status();
+    expect_register(ADDR_APB_STATUS, 32'h3, 32'h2, "APB_STATUS before the APB resets");
+    lock_status_reads(1'b0);
+
+    @(posedge apb_pclk);
+    #5;
+    drop_core_reset();
+    wait_core_reset(1'b1, 20);
+    lock_status_reads(1'b1);
+    raise_core_reset();
+
+    core_in_reset = 1'b0;
+    step_limit_value = 16'hFFFF;
+    start_row_value = 12'd0;
+    wait_status(32'h1, 32'h0, "clear after the core reset of the PLL_LOCK reads", 4000);
+  endtask
+
   // Main
 
   // One selection of a run. A run names one selection, or several joined by
@@ -1958,6 +2030,8 @@ module ouzel_tb;
         apb_release_accesses();
       "apbassert":
         apb_assert_accesses();
+      "apblock":
+        apb_reset_lock_status();
       "startrow": begin
         interrupt_with_start_row();
         band_ready = 1'b1;
