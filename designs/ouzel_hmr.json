@@ -49,8 +49,8 @@
       "+test=wrap",
       "+test=rowhold",
       "+test=disable",
-      "+test=corereset,coretraffic,corerelease,coreassert",
-      "+test=apbreset,apbrelease,apbassert,apblock",
+      "+test=corereset,coretraffic,corerelease,coreassert,coresplit",
+      "+test=apbreset,apbrelease,apbassert,apblock,apbtear",
       "+test=samecells",
       "+test=tworow",
       "+test=halfrow",

@@ -1986,6 +1986,522 @@ module ouzel_tb;
     wait_status(32'h1, 32'h0, "clear after the core reset of the PLL_LOCK reads", 4000);
   endtask
 
+  // Reset crossings. Each reset reaches the other domain's logic of the
+  // register unit as core_in_reset or apb_in_reset. A change between two
+  // clock edges may be taken by one flop at the next edge and by another a
+  // cycle later, so each must change only at a rising edge of the clock of
+  // the flops that read it. These two and the request flop xfer_req are the
+  // only names inside the design that the bench uses.
+  bit      watch_crossings = 1'b0;
+  realtime apb_edge_at = -1.0;
+  realtime core_edge_at = -1.0;
+  int      crossing_changes [2];
+  int      crossing_misses [2];
+  realtime crossing_first_at [2];
+  realtime crossing_first_after [2];
+
+  always @(posedge apb_pclk)
+    apb_edge_at = $realtime;
+
+  always @(posedge core_clk)
+    core_edge_at = $realtime;
+
+  function automatic void crossing_change(input int side, input realtime edge_at);
+    if (!watch_crossings)
+      return;
+    crossing_changes[side]++;
+    if ($realtime != edge_at) begin
+      if (crossing_misses[side] == 0) begin
+        crossing_first_at[side] = $realtime;
+        crossing_first_after[side] = $realtime - edge_at;
+      end
+      crossing_misses[side]++;
+    end
+  endfunction
+
+  always @(dut.u_regs.core_in_reset)
+    crossing_change(0, apb_edge_at);
+
+  always @(dut.u_regs.apb_in_reset)
+    crossing_change(1, core_edge_at);
+
+  task automatic start_crossing_watch();
+    for (int side = 0; side < 2; side++) begin
+      crossing_changes[side] = 0;
+      crossing_misses[side] = 0;
+    end
+    watch_crossings = 1'b1;
+  endtask
+
+  task automatic check_crossing_watch(input bit core_side, input bit apb_side);
+    string name [2];
+    string clock [2];
+    bit    wanted [2];
+
+    watch_crossings = 1'b0;
+    name = '{"core_in_reset", "apb_in_reset"};
+    clock = '{"apb_pclk", "the core clock"};
+    wanted = '{core_side, apb_side};
+    for (int side = 0; side < 2; side++) begin
+      if (!wanted[side])
+        continue;
+      $display("reset crossings: %s changed %0d times, %0d of them away from a rising edge of %s",
+               name[side], crossing_changes[side], crossing_misses[side], clock[side]);
+      if (crossing_changes[side] == 0)
+        fail($sformatf("%s of the register unit never changed through the resets of test %s", name[side],
+                       test_name));
+      else if (crossing_misses[side] > 0)
+        fail($sformatf("%s of the register unit changed %0d of %0d times away from a rising edge of %s, first at %t, %0.3f ns after the edge; expected every change at a rising edge of %s",
+                       name[side], crossing_misses[side], crossing_changes[side], clock[side],
+                       crossing_first_at[side], crossing_first_after[side], clock[side]));
+    end
+  endtask
+
+  // Core resets and APB resets at many phases of both clocks. The two
+  // clocks keep a fixed phase, so 24 steps across one APB cycle cover both.
+  localparam int CROSSING_PHASES = 24;
+
+  task automatic reset_phase_sweep();
+    for (int i = 0; i < CROSSING_PHASES; i++) begin
+      @(posedge apb_pclk);
+      #(0.3 + 40.0 * real'(i) / real'(CROSSING_PHASES));
+      drop_core_reset();
+      raise_core_reset();
+    end
+    core_in_reset = 1'b0;
+
+    for (int i = 0; i < CROSSING_PHASES; i++) begin
+      @(posedge apb_pclk);
+      #(0.3 + 40.0 * real'(i) / real'(CROSSING_PHASES));
+      apb_presetn = 1'b0;
+      repeat (2) @(posedge apb_pclk);
+      #1;
+      apb_presetn = 1'b1;
+      u_apb.mark_aligned();
+      expect_register(ADDR_CTRL, 32'hF, 32'h0, "CTRL after an APB reset of the phase sweep");
+    end
+    $display("reset crossings: core and APB resets asserted at %0d phases of apb_pclk", CROSSING_PHASES);
+  endtask
+
+  // A core reset during a pending core register access, with the request
+  // flop taking the reset one APB edge after the state flops. This is what
+  // a real edge can do when core_in_reset changes between two edges, so it
+  // is forced only then. Afterwards no access may hang and the cut access
+  // must not be carried out again.
+  // Two handshakes of 5 APB cycles and 2 cycles of synchronizer phase for
+  // the core register read, and 2 cycles for each APB register read.
+  localparam int          SPLIT_CUT_BOUND = 12;
+  localparam int          SPLIT_BOUND = 16;
+  localparam int          SPLIT_DELAYS = 3;
+  localparam logic [11:0] SPLIT_ROW = 12'h2C5;
+  localparam logic [15:0] SPLIT_STEP_LIMIT = 16'h1357;
+
+  bit split_forced;
+
+  task automatic split_request_flop();
+    @(posedge dut.u_regs.core_in_reset);
+    if ($realtime == apb_edge_at || dut.u_regs.xfer_req !== 1'b1)
+      return;
+    force dut.u_regs.xfer_req = 1'b1;
+    @(posedge apb_pclk);
+    #1;
+    release dut.u_regs.xfer_req;
+    split_forced = 1'b1;
+  endtask
+
+  // A core register read in the first cycle after CORE_RESET clears, and an
+  // ID and an APB_STATUS read right behind it. Returns whether all three
+  // completed within SPLIT_BOUND APB cycles, and if not, how far they got.
+  // An APB reset then ends the wait, as nothing else can.
+  task automatic reads_after_split(input string what, output bit in_time, output string progress);
+    logic [31:0] value [3];
+    bit     slverr [3];
+    bit     completed [3];
+    bit     all_done;
+    longint start;
+    string  names [3];
+
+    names = '{"CTRL read", "ID read", "APB_STATUS read"};
+    for (int i = 0; i < 3; i++)
+      completed[i] = 1'b0;
+    all_done = 1'b0;
+    start = apb_cycles;
+    fork
+      begin
+        u_apb.transfer(1'b0, ADDR_CTRL, '0, value[0], slverr[0], completed[0]);
+        u_apb.transfer(1'b0, ADDR_ID, '0, value[1], slverr[1], completed[1]);
+        u_apb.transfer(1'b0, ADDR_APB_STATUS, '0, value[2], slverr[2], completed[2]);
+        all_done = 1'b1;
+      end
+    join_none
+    while (!all_done && apb_cycles - start < longint'(SPLIT_BOUND))
+      @(posedge apb_pclk);
+
+    in_time = all_done;
+    progress = "";
+    if (!all_done) begin
+      for (int i = 0; i < 3; i++) begin
+        if (progress != "")
+          progress = {progress, ", "};
+        if (completed[i])
+          progress = {progress, names[i], " completed"};
+        else if (i == 0 || completed[i - 1])
+          progress = {progress, names[i], " waiting"};
+        else
+          progress = {progress, names[i], " queued"};
+      end
+      apb_presetn = 1'b0;
+      while (!all_done)
+        @(posedge apb_pclk);
+      repeat (2) @(posedge apb_pclk);
+      #1;
+      apb_presetn = 1'b1;
+      u_apb.mark_aligned();
+      $display("%s: reads after the reset still waiting after %0d APB cycles (%s), ended by an APB reset", what,
+               SPLIT_BOUND, progress);
+      return;
+    end
+
+    if (slverr[0] || value[0][3:0] !== 4'h0)
+      fail($sformatf("%s: CTRL read after the reset: pslverr %b data %h, expected 0 and 0", what, slverr[0],
+                     value[0]));
+    if (slverr[1] || value[1] !== ID_VALUE)
+      fail($sformatf("%s: ID read after the reset: pslverr %b data %h, expected 0 and %h", what, slverr[1],
+                     value[1], ID_VALUE));
+    if (slverr[2] || value[2][1:0] !== 2'b10)
+      fail($sformatf("%s: APB_STATUS read after the reset: pslverr %b data %h, expected 0 and 2", what,
+                     slverr[2], value[2]));
+    $display("%s: CTRL, ID and APB_STATUS reads after the reset took %0d APB cycles", what, apb_cycles - start);
+  endtask
+
+  // One cut access. Returns whether the reads after the reset hung, and
+  // what of the cut access was found after the reset, if anything.
+  task automatic split_core_reset(input int kind, input int delay, output bit hung, output string hang,
+                                  output string repeated);
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] wdata;
+    logic [11:0] address;
+    bit     write;
+    bit     slverr;
+    bit     completed;
+    bit     in_time;
+    longint fallen_at;
+    longint ended_at;
+    string  what;
+
+    case (kind)
+      0: begin
+        address = ADDR_START_ROW;
+        wdata = {20'd0, SPLIT_ROW};
+      end
+      1: begin
+        address = ADDR_FLUSH;
+        wdata = 32'h1;
+      end
+      2: begin
+        address = ADDR_STEP_LIMIT;
+        wdata = {16'd0, SPLIT_STEP_LIMIT};
+      end
+      default: begin
+        address = ADDR_STEP_LIMIT;
+        wdata = '0;
+      end
+    endcase
+    write = (kind < 3);
+    what = $sformatf("%s, core reset %0d APB edges after the request rose", split_access_name(kind), delay);
+
+    split_forced = 1'b0;
+    @(posedge apb_pclk);
+    #1;
+    u_apb.mark_aligned();
+    fork
+      begin
+        u_apb.transfer(write, address, wdata, value, slverr, completed);
+        ended_at = apb_cycles;
+      end
+      begin
+        wait (dut.u_regs.xfer_req === 1'b1);
+        repeat (delay) @(posedge apb_pclk);
+        #5;
+        drop_core_reset();
+        fallen_at = apb_cycles;
+      end
+      split_request_flop();
+    join
+    if (!completed)
+      fail($sformatf("%s: the cut access did not complete", what));
+    else if (ended_at - fallen_at > longint'(SPLIT_CUT_BOUND))
+      fail($sformatf("%s: the cut access ended %0d APB cycles after rst_n fell, expected within %0d", what,
+                     ended_at - fallen_at, SPLIT_CUT_BOUND));
+    if (split_forced)
+      $display("%s: cut access ended with pslverr %b, request flop held for one more APB edge", what, slverr);
+    else
+      $display("%s: cut access ended with pslverr %b, request flop not held, as core_in_reset rose at an APB edge",
+               what, slverr);
+
+    raise_core_reset();
+    reads_after_split(what, in_time, hang);
+    hung = !in_time;
+    core_in_reset = 1'b0;
+    step_limit_value = 16'hFFFF;
+    start_row_value = 12'd0;
+    wait_status(32'h1, 32'h0, "clear after a core reset that cut an access", 4000);
+
+    // nothing of the cut access after the reset
+    repeated = "";
+    case (kind)
+      0: begin
+        read_register(ADDR_START_ROW, value);
+        read_status(status);
+        if (value[11:0] != 12'h0 || status[27:16] != 12'h0)
+          repeated = $sformatf("START_ROW %h and BAND_BASE %h after the clear, expected 000 and 000", value[11:0],
+                               status[27:16]);
+      end
+      1: begin
+        wait_core(64);
+        read_status(status);
+        if (status[STATUS_FLUSH_BUSY] || status[STATUS_FLUSH_DONE])
+          repeated = $sformatf("STATUS %h with FLUSH_BUSY or FLUSH_DONE set, expected both clear", status);
+      end
+      2: begin
+        read_register(ADDR_STEP_LIMIT, value);
+        if (value[15:0] != 16'hFFFF)
+          repeated = $sformatf("STEP_LIMIT %h, expected the reset value FFFF", value[15:0]);
+      end
+      default: begin
+      end
+    endcase
+    expect_register(ADDR_CTRL, 32'hF, 32'h0, $sformatf("%s: CTRL after the reset", what));
+  endtask
+
+  function automatic string split_access_name(input int kind);
+    case (kind)
+      0: return $sformatf("START_ROW write of %h", SPLIT_ROW);
+      1: return "FLUSH write";
+      2: return $sformatf("STEP_LIMIT write of %h", SPLIT_STEP_LIMIT);
+      default: return "STEP_LIMIT read";
+    endcase
+  endfunction
+
+  // Each kind of access is cut 0, 1 and 2 APB edges after its request rose,
+  // that is before the core has carried it out, after, and with the
+  // acknowledge on its way back.
+  task automatic split_accesses();
+    bit    hung;
+    string hang;
+    string repeated;
+    string hung_delays;
+    string hang_detail;
+    string repeat_delays;
+    string repeat_detail;
+
+    for (int kind = 0; kind < 4; kind++) begin
+      hung_delays = "";
+      repeat_delays = "";
+      for (int delay = 0; delay < SPLIT_DELAYS; delay++) begin
+        split_core_reset(kind, delay, hung, hang, repeated);
+        if (hung) begin
+          hung_delays = {hung_delays, $sformatf(" %0d", delay)};
+          hang_detail = hang;
+        end
+        if (repeated != "") begin
+          repeat_delays = {repeat_delays, $sformatf(" %0d", delay)};
+          repeat_detail = repeated;
+        end
+      end
+      if (hung_delays != "")
+        fail($sformatf("%s cut by a core reset%s APB edges after its request rose, with the request flop one APB edge late: a CTRL read starting in the first cycle after CORE_RESET cleared and the ID and APB_STATUS reads behind it had not completed %0d APB cycles later (%s); expected all three to complete within %0d APB cycles",
+                       split_access_name(kind), hung_delays, SPLIT_BOUND, hang_detail, SPLIT_BOUND));
+      if (repeat_delays != "")
+        fail($sformatf("%s cut by a core reset%s APB edges after its request rose, with the request flop one APB edge late: carried out again after the reset (%s)",
+                       split_access_name(kind), repeat_delays, repeat_detail));
+    end
+  endtask
+
+  task automatic core_reset_split();
+    if (ctrl_value != 4'h0)
+      set_ctrl(4'h0);
+    start_crossing_watch();
+    reset_phase_sweep();
+    split_accesses();
+    check_crossing_watch(1'b1, 1'b1);
+    check_reset_values();
+  endtask
+
+  // An APB reset against a STEP_LIMIT write of 0x00FF to 0x0100 and a
+  // START_ROW write. A binary search over the time of the reset finds where
+  // its outcome turns from no effect to applied, which on the RTL is the
+  // core edge at which the write is applied, and a sweep covers one core
+  // period either side in 0.5 ns steps. Every read-back must be the old
+  // value or the new one, and a clear must come with the new row and only
+  // with it. A zero-delay simulation of the RTL takes the reset at the same
+  // edge in every flop, so there only the timing of apb_in_reset shows the
+  // fault.
+  localparam logic [15:0] TEAR_OLD_STEP_LIMIT = 16'h00FF;
+  localparam logic [15:0] TEAR_NEW_STEP_LIMIT = 16'h0100;
+  localparam logic [11:0] TEAR_ROW_A = 12'h0FF;
+  localparam logic [11:0] TEAR_ROW_B = 12'h100;
+  localparam realtime     TEAR_STEP = 0.5;
+  localparam int          TEAR_SPAN = 27;
+  localparam realtime     TEAR_FIRST = -38.0;
+  localparam realtime     TEAR_EARLY = 1.0;
+  localparam realtime     TEAR_LATE = 199.0;
+  localparam realtime     TEAR_RESOLUTION = 0.05;
+
+  realtime tear_edge_at;
+  realtime tear_core_edge_at;
+
+  // A write with apb_presetn falling offset ns after its first access edge,
+  // which comes 39 ns after the setup phase starts. An offset down to -39 ns
+  // puts the reset in the setup phase. The release comes two APB edges later.
+  task automatic tear_write(input logic [11:0] address, input logic [15:0] value, input realtime offset);
+    logic [31:0] rdata;
+    bit slverr;
+    bit completed;
+
+    @(posedge apb_pclk);
+    #1;
+    u_apb.mark_aligned();
+    fork
+      u_apb.transfer(1'b1, address, {16'd0, value}, rdata, slverr, completed);
+      begin
+        @(posedge apb_pclk);
+        tear_edge_at = $realtime;
+        tear_core_edge_at = core_edge_at;
+      end
+      begin
+        #(39.0 + offset);
+        apb_presetn = 1'b0;
+      end
+    join
+    repeat (2) @(posedge apb_pclk);
+    #1;
+    apb_presetn = 1'b1;
+    u_apb.mark_aligned();
+  endtask
+
+  // Returns "o" for no effect, "n" for the new value and "x" for anything else.
+  task automatic tear_probe(input bit row, input realtime offset, output string outcome);
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [11:0] old_row;
+    logic [11:0] new_row;
+    bit clearing;
+    string clear;
+
+    if (!row) begin
+      if (step_limit_value != TEAR_OLD_STEP_LIMIT) begin
+        write_register(ADDR_STEP_LIMIT, {16'd0, TEAR_OLD_STEP_LIMIT});
+        step_limit_value = TEAR_OLD_STEP_LIMIT;
+      end
+      tear_write(ADDR_STEP_LIMIT, TEAR_NEW_STEP_LIMIT, offset);
+      read_register(ADDR_STEP_LIMIT, value);
+      step_limit_value = value[15:0];
+      if (value[15:0] == TEAR_OLD_STEP_LIMIT) begin
+        outcome = "o";
+      end else if (value[15:0] == TEAR_NEW_STEP_LIMIT) begin
+        outcome = "n";
+      end else begin
+        outcome = "x";
+        fail($sformatf("STEP_LIMIT write of %h over %h cut by an APB reset %0.2f ns after its first access edge: STEP_LIMIT reads %h, expected %h or %h",
+                       TEAR_NEW_STEP_LIMIT, TEAR_OLD_STEP_LIMIT, offset, value[15:0], TEAR_OLD_STEP_LIMIT,
+                       TEAR_NEW_STEP_LIMIT));
+      end
+      return;
+    end
+
+    old_row = start_row_value;
+    new_row = (old_row == TEAR_ROW_A) ? TEAR_ROW_B : TEAR_ROW_A;
+    tear_write(ADDR_START_ROW, {4'd0, new_row}, offset);
+    read_status(status);
+    clearing = status[STATUS_CLEARING];
+    read_register(ADDR_START_ROW, value);
+    if (clearing)
+      wait_status_value(32'h1, 32'h0, "clear after a START_ROW write cut by an APB reset", 4000, status);
+    if (value[11:0] == new_row && clearing && status[27:16] == new_row) begin
+      outcome = "n";
+      start_row_value = new_row;
+    end else if (value[11:0] == old_row && !clearing && status[27:16] == old_row) begin
+      outcome = "o";
+    end else begin
+      outcome = "x";
+      if (clearing)
+        clear = "a clear ran";
+      else
+        clear = "no clear ran";
+      fail($sformatf("START_ROW write of %h over %h cut by an APB reset %0.2f ns after its first access edge: START_ROW reads %h, %s, BAND_BASE %h; expected %h with no clear, or %h with a clear to %h",
+                     new_row, old_row, offset, value[11:0], clear, status[27:16], old_row, new_row, new_row));
+      start_new_band(TEAR_ROW_A);
+      start_row_value = TEAR_ROW_A;
+    end
+  endtask
+
+  task automatic tear_sweep(input bit row);
+    string   name;
+    string   outcome;
+    string   outcomes;
+    realtime early;
+    realtime late;
+    realtime middle;
+    realtime edge_at;
+    realtime core_period;
+    realtime from_edge;
+
+    if (row)
+      name = "START_ROW";
+    else
+      name = "STEP_LIMIT";
+    early = TEAR_EARLY;
+    late = TEAR_LATE;
+    tear_probe(row, early, outcome);
+    if (outcome != "o")
+      fail($sformatf("%s write with an APB reset %0.2f ns after its first access edge: outcome %s, expected no effect",
+                     name, early, outcome));
+    tear_probe(row, late, outcome);
+    if (outcome != "n")
+      fail($sformatf("%s write with an APB reset %0.2f ns after its first access edge: outcome %s, expected applied",
+                     name, late, outcome));
+    while (late - early > TEAR_RESOLUTION) begin
+      middle = (early + late) / 2.0;
+      tear_probe(row, middle, outcome);
+      if (outcome == "o")
+        early = middle;
+      else if (outcome == "n")
+        late = middle;
+      else
+        break;
+    end
+
+    // the core edge nearest the point where the outcome turns
+    edge_at = tear_edge_at + late;
+    core_period = ref_period / 3.0;
+    from_edge = edge_at - tear_core_edge_at;
+    from_edge = from_edge - core_period * $floor(from_edge / core_period + 0.5);
+    $display("APB reset against a %s write: applied once the reset falls %0.2f ns or more after the first access edge, %0.2f ns from a core clock edge",
+             name, late, from_edge);
+
+    outcomes = "";
+    if (late - TEAR_STEP * TEAR_SPAN < TEAR_FIRST)
+      late = TEAR_FIRST + TEAR_STEP * TEAR_SPAN;
+    for (int j = -TEAR_SPAN; j <= TEAR_SPAN; j++) begin
+      tear_probe(row, late + TEAR_STEP * real'(j), outcome);
+      outcomes = {outcomes, outcome};
+    end
+    $display("APB reset against a %s write from %0.2f to %0.2f ns after the first access edge in %0.1f ns steps: %s (o no effect, n applied, x neither)",
+             name, late - TEAR_STEP * TEAR_SPAN, late + TEAR_STEP * TEAR_SPAN, TEAR_STEP, outcomes);
+  endtask
+
+  task automatic apb_reset_tear();
+    if (ctrl_value != 4'h0)
+      set_ctrl(4'h0);
+    start_new_band(TEAR_ROW_A);
+    start_crossing_watch();
+    tear_sweep(1'b0);
+    tear_sweep(1'b1);
+    check_crossing_watch(1'b0, 1'b1);
+  endtask
+
   // Main
 
   // One selection of a run. A run names one selection, or several joined by
@@ -2032,6 +2548,10 @@ module ouzel_tb;
         apb_assert_accesses();
       "apblock":
         apb_reset_lock_status();
+      "coresplit":
+        core_reset_split();
+      "apbtear":
+        apb_reset_tear();
       "startrow": begin
         interrupt_with_start_row();
         band_ready = 1'b1;
