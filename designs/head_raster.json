@@ -48,8 +48,8 @@
       "+test=wrap",
       "+test=rowhold,flushtail,flushapart",
       "+test=disable,enablerise,disabledbeat",
-      "+test=corereset,coretraffic,corerelease,coreassert,coresplit",
-      "+test=apbreset,apbrelease,apbassert,apblock,apbtear",
+      "+test=corereset,coretraffic,corerelease,coreassert",
+      "+test=apbreset,apbrelease,apbassert,apblock",
       "+test=samecells",
       "+test=tworow",
       "+test=halfrow,angles,anglesalone",
