@@ -7,13 +7,13 @@ FIGURES_PARTITION_ODB ?= build/head_raster/3_place.odb
 FIGURES_TOP_ODB ?= build/ouzel_hmr/4_place.odb
 
 .PHONY: checks checks-selftest check-scan-head check-scan-head-selftest check-xsim check-xsim-selftest \
-	figures figures-selftest area-report area-report-selftest
+	check-crossing-sim check-crossing-sim-selftest figures figures-selftest area-report area-report-selftest
 
-checks: check-scan-head check-xsim figures
+checks: check-scan-head check-xsim check-crossing-sim figures
 
 # The flat checks' self-tests read the final netlists and parasitics, or with
 # FLAT_INPUTS=development those written from the placed databases.
-checks-selftest: check-scan-head-selftest check-xsim-selftest figures-selftest \
+checks-selftest: check-scan-head-selftest check-xsim-selftest check-crossing-sim-selftest figures-selftest \
 	check-flat-timing-selftest check-clock-insertion-selftest top-port-budgets-selftest \
 	top-slew-correlation-selftest
 
@@ -62,6 +62,49 @@ check-xsim-selftest:
 	@grep -q '^XSIM MISS row_valid' $(CHECKS)/xsim_selftest.log \
 	  || { echo "four-state simulation failed without finding row_valid"; tail -n 5 $(CHECKS)/xsim_selftest.log; exit 1; }
 	@echo "four-state simulation rejects the unreset row_valid:"; grep '^XSIM' $(CHECKS)/xsim_selftest.log
+
+check-crossing-sim:
+	scripts/crossing_sim.sh $(CHECKS)/crossing_sim
+
+# The bench must reject an RTL copy whose APB side takes the core reset
+# straight from the catch pair, and one whose request flop is no longer
+# cleared by default in every state.
+CROSSING_CATCH_RTL := $(CHECKS)/crossing_selftest_catch_rtl
+CROSSING_REQUEST_RTL := $(CHECKS)/crossing_selftest_request_rtl
+
+check-crossing-sim-selftest:
+	@rm -rf $(CROSSING_CATCH_RTL) $(CROSSING_REQUEST_RTL)
+	@mkdir -p $(CROSSING_CATCH_RTL) $(CROSSING_REQUEST_RTL)
+	@cp rtl/*.sv $(CROSSING_CATCH_RTL)/
+	@cp rtl/*.sv $(CROSSING_REQUEST_RTL)/
+	@sed -i 's/^  assign core_in_reset_apb = !core_running_apb;$$/  assign core_in_reset_apb = !core_running_catch;/' \
+	  $(CROSSING_CATCH_RTL)/clock_reset.sv
+	@if cmp -s rtl/clock_reset.sv $(CROSSING_CATCH_RTL)/clock_reset.sv; then \
+	  echo "crossing self-test: the synchronized core reset of the APB side was not found"; exit 1; \
+	fi
+	@sed -i "/^ *xfer_req <= 1'b0;$$/{N;s/^ *xfer_req <= 1'b0;\n\( *case (apb_state)\)/\1/}" \
+	  $(CROSSING_REQUEST_RTL)/apb_regs.sv
+	@if cmp -s rtl/apb_regs.sv $(CROSSING_REQUEST_RTL)/apb_regs.sv; then \
+	  echo "crossing self-test: the default clear of xfer_req was not found"; exit 1; \
+	fi
+	@if scripts/crossing_sim.sh $(CHECKS)/crossing_selftest_catch $(CROSSING_CATCH_RTL) \
+	    > $(CHECKS)/crossing_selftest_catch.log 2>&1; then \
+	  echo "crossing simulation passed a core reset taken from the catch pair"; exit 1; \
+	fi
+	@grep -q '^CROSSING FAIL .*core_in_reset of the register unit changed' $(CHECKS)/crossing_selftest_catch.log \
+	  || { echo "crossing simulation failed without finding core_in_reset off the APB edges"; \
+	       tail -n 5 $(CHECKS)/crossing_selftest_catch.log; exit 1; }
+	@echo "crossing simulation rejects the core reset from the catch pair:"; \
+	  grep -E '^CROSSING (FAIL|SIM)' $(CHECKS)/crossing_selftest_catch.log | cut -c 1-240
+	@if scripts/crossing_sim.sh $(CHECKS)/crossing_selftest_request $(CROSSING_REQUEST_RTL) \
+	    > $(CHECKS)/crossing_selftest_request.log 2>&1; then \
+	  echo "crossing simulation passed a request flop without its default clear"; exit 1; \
+	fi
+	@grep -q '^CROSSING FAIL .*did not complete' $(CHECKS)/crossing_selftest_request.log \
+	  || { echo "crossing simulation failed without finding the access that never completes"; \
+	       tail -n 5 $(CHECKS)/crossing_selftest_request.log; exit 1; }
+	@echo "crossing simulation rejects the request flop without its default clear:"; \
+	  grep -E '^CROSSING (FAIL|SIM)' $(CHECKS)/crossing_selftest_request.log | cut -c 1-240
 
 figures:
 	@mkdir -p $(CHECKS)

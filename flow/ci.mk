@@ -5,7 +5,7 @@ SIGNOFF_JOBS ?= 4
 
 .PHONY: ci ci-model ci-bench ci-mutants ci-flow ci-scan ci-top ci-early
 
-ci: ci-model ci-bench check-xsim check-xsim-selftest
+ci: ci-model ci-bench check-xsim check-xsim-selftest check-crossing-sim check-crossing-sim-selftest
 	$(MAKE) --no-print-directory -j 4 ci-mutants ci-flow
 	$(MAKE) --no-print-directory ci-early
 	@echo "ci: every step passed"
