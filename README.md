@@ -200,6 +200,7 @@ A step whose miss is listed in `signoff/pending` under its own key counts as ope
 | `make check-flat-timing` | both levels flat, extracted, every mode at ss and ff |
 | `make check-clock-insertion` | insertion delay from `u_pll/clk_out` and skew over every register and SRAM clock pin of both levels |
 | `make check-scan-head`, `make check-scan-top` | scan shift simulation of the partition and of the top with its partitions |
+| `make check-crossing-sim`, `make check-crossing-sim-selftest` | white-box simulation of the register unit's reset crossings on `rtl/`, and its runs on two copies of the RTL with a broken crossing or request flop, which must fail |
 | `make top-port-budgets` | each partition port group's budget against the routed top and the partition's own slack |
 | `make top-clock-leaves LATEST_NS=...` | the top's clock arrivals by clock driver against the skew window whose late edge is the flat check's latest sink (a measurement) |
 | `make top-skew` | clock skew repair of the routed top after the slew stage, in two passes and a resize step |
