@@ -74,7 +74,9 @@ set place(port_buffer) sky130_fd_sc_hd__buf_2
 set place(port_buffer_inset) 3.0
 set place(routability_driven) 1
 set place(timing_driven) 1
-set place(setup_margin) 0.0
+# The area-mapped setup logic leaves repair at zero slack, and routing costs
+# it more than the placement estimate shows, so repair aims above zero.
+set place(setup_margin) 0.5
 set place(repair_tns) 100
 
 # clock tree
@@ -99,7 +101,7 @@ set cts(balance_cells) {
 }
 set cts(balance_tolerance) 0.15
 set cts(balance_rounds) 3
-set cts(setup_margin) 0.0
+set cts(setup_margin) 0.4
 
 # routing
 set route(adjustment) {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
