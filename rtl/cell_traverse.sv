@@ -1,9 +1,8 @@
 // Cell traversal over the box of one triangle at a time.
-// LANES centres are tested per cycle as a tile of tw columns by th rows,
-// where tw = min(box width, LANES) and th = LANES / tw, so a box with up to
-// LANES centres takes one cycle. Three load stages turn the buffered deltas into
-// edge values and the height at the box origin while the current triangle is
-// walked, and the walk then only adds.
+// LANES neighbouring centres of one box row are tested per cycle, so a box
+// row of up to LANES columns takes one cycle. Three load stages turn the
+// buffered deltas into edge values and the height at the box origin while
+// the current triangle is walked, and the walk then only adds.
 module cell_traverse #(
   parameter int LANES = 1,
   parameter int QUEUE = 4
@@ -78,18 +77,12 @@ module cell_traverse #(
   logic [15:0]        l0_h0_q;
   logic signed [23:0] l0_grad_x_q;
   logic signed [23:0] l0_grad_y_q;
-  logic [2:0]         l0_tile_w_q;
 
   logic               l0_move;
   logic               l0_free;
   logic               l1_move;
   logic               l1_free;
-  logic [9:0]         box_width;
-  logic [2:0]         tile_w;
 
-  assign box_width = {1'b0, in_col_hi} - {1'b0, in_col_lo} + 10'd1;
-  // a single lane always walks one centre, which keeps the step logic constant
-  assign tile_w    = (LANES == 1 || box_width >= 10'(LANES)) ? 3'(LANES) : box_width[2:0];
   assign in_pop    = in_valid & l0_free;
   assign l0_move   = l0_valid_q & l1_free;
   assign l0_free   = !l0_valid_q | l1_free;
@@ -120,7 +113,6 @@ module cell_traverse #(
       l0_h0_q      <= in_h0;
       l0_grad_x_q  <= in_grad_x;
       l0_grad_y_q  <= in_grad_y;
-      l0_tile_w_q   <= tile_w;
     end
   end
 
@@ -134,7 +126,6 @@ module cell_traverse #(
   logic [8:0]         l1_col_hi_q;
   logic               l1_row_lo_q;
   logic [2:0]         l1_row_hi_q;
-  logic [2:0]         l1_tile_w_q;
   logic               l1_first_q;
   logic signed [7:0]  l1_span_q;
   logic signed [13:0] l1_dx1_q;
@@ -169,7 +160,6 @@ module cell_traverse #(
       l1_col_hi_q   <= l0_col_hi_q;
       l1_row_lo_q   <= l0_row_lo_q;
       l1_row_hi_q   <= l0_row_hi_q;
-      l1_tile_w_q   <= l0_tile_w_q;
       l1_first_q    <= l0_first_q;
       l1_span_q     <= l0_span_q;
       l1_dx1_q      <= l0_dx1_q;
@@ -187,7 +177,7 @@ module cell_traverse #(
   end
 
   // load stage 2: edge values and origin height, steps per column and row,
-  // times 16, and their triples
+  // times 16, and the column triples
   logic               l2_valid_q;
   logic               l2_marker_q;
   logic [11:0]        l2_row_q;
@@ -195,31 +185,17 @@ module cell_traverse #(
   logic [8:0]         l2_col_hi_q;
   logic [2:0]         l2_row_lo_q;
   logic [2:0]         l2_row_hi_q;
-  logic [2:0]         l2_tile_w_q;
-  logic [2:0]         l2_tile_h_q;
   logic signed [23:0] l2_edge_q [3];
   logic signed [39:0] l2_origin_q;
   logic signed [23:0] l2_edge_col_q [3];
   logic signed [23:0] l2_edge_col3_q [3];
   logic signed [23:0] l2_edge_row_q [3];
-  logic signed [23:0] l2_edge_row3_q [3];
   logic signed [39:0] l2_height_col_q;
   logic signed [39:0] l2_height_col3_q;
   logic signed [39:0] l2_height_row_q;
-  logic signed [39:0] l2_height_row3_q;
 
   logic       l2_move;
   logic       l2_free;
-  logic [2:0] tile_h;
-
-  always_comb begin
-    case (l1_tile_w_q)
-      3'd1:    tile_h = 3'(LANES);
-      3'd2:    tile_h = 3'(LANES / 2);
-      3'd3:    tile_h = 3'(LANES / 3);
-      default: tile_h = 3'd1;
-    endcase
-  end
 
   // edges e0 = v1 -> v2, e1 = v2 -> v0, e2 = v0 -> v1; dy1 is 0 on the first
   // triangle of a pair and dy2 otherwise
@@ -275,8 +251,6 @@ module cell_traverse #(
       l2_col_hi_q     <= l1_col_hi_q;
       l2_row_lo_q     <= {2'b00, l1_row_lo_q};
       l2_row_hi_q     <= l1_row_hi_q;
-      l2_tile_w_q     <= l1_tile_w_q;
-      l2_tile_h_q     <= tile_h;
       for (int e = 0; e < 3; e++) begin
         l2_edge_q[e] <= origin_edge[e] - 24'sd1 + 24'(own[e]);
       end
@@ -294,17 +268,13 @@ module cell_traverse #(
       if (l1_move) begin
         for (int e = 0; e < 3; e++) begin
           l2_edge_col3_q[e] <= edge_col[e] + (edge_col[e] <<< 1);
-          l2_edge_row3_q[e] <= edge_row[e] + (edge_row[e] <<< 1);
         end
         l2_height_col3_q <= height_col + (height_col <<< 1);
-        l2_height_row3_q <= height_row + (height_row <<< 1);
       end
     end
   end else begin : g_no_triple
     assign l2_edge_col3_q   = '{default: '0};
-    assign l2_edge_row3_q   = '{default: '0};
     assign l2_height_col3_q = '0;
-    assign l2_height_row3_q = '0;
   end
 
   // walk stage: triangle constants and tile position
@@ -314,11 +284,6 @@ module cell_traverse #(
   logic [8:0]         walk_col_lo_q;
   logic [8:0]         walk_col_hi_q;
   logic [2:0]         walk_row_hi_q;
-  logic [2:0]         walk_tile_w_q;
-  logic [2:0]         walk_tile_h_q;
-  logic [LANES-1:0]   walk_used_q;
-  logic [1:0]         walk_lane_col_q [LANES];
-  logic [1:0]         walk_lane_row_q [LANES];
   logic signed [23:0] walk_edge_col_q [3];
   logic signed [23:0] walk_edge_row_q [3];
   logic signed [39:0] walk_height_col_q;
@@ -332,35 +297,23 @@ module cell_traverse #(
   logic signed [39:0] walk_height_q;
   logic signed [39:0] walk_height_line_q;
 
-  // lane placement and offsets of the next triangle
-  logic [1:0]         lane_col [LANES];
-  logic [1:0]         lane_row [LANES];
-  logic [LANES-1:0]   lane_used;
+  // lane offsets and the tile step of the next triangle
   logic signed [23:0] lane_edge_offset [LANES][3];
   logic signed [39:0] lane_height_offset [LANES];
   logic signed [23:0] edge_col_step [3];
-  logic signed [23:0] edge_row_step [3];
   logic signed [39:0] height_col_step;
-  logic signed [39:0] height_row_step;
 
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
-      lane_col[j]  = 2'(j % 32'(l2_tile_w_q));
-      lane_row[j]  = 2'(j / 32'(l2_tile_w_q));
-      lane_used[j] = (j / 32'(l2_tile_w_q)) < 32'(l2_tile_h_q);
       for (int e = 0; e < 3; e++) begin
-        lane_edge_offset[j][e] = 24'(times({1'b0, lane_col[j]}, 40'(l2_edge_col_q[e]), 40'(l2_edge_col3_q[e])))
-                               + 24'(times({1'b0, lane_row[j]}, 40'(l2_edge_row_q[e]), 40'(l2_edge_row3_q[e])));
+        lane_edge_offset[j][e] = 24'(times(3'(j), 40'(l2_edge_col_q[e]), 40'(l2_edge_col3_q[e])));
       end
-      lane_height_offset[j] = times({1'b0, lane_col[j]}, l2_height_col_q, l2_height_col3_q)
-                            + times({1'b0, lane_row[j]}, l2_height_row_q, l2_height_row3_q);
+      lane_height_offset[j] = times(3'(j), l2_height_col_q, l2_height_col3_q);
     end
     for (int e = 0; e < 3; e++) begin
-      edge_col_step[e] = 24'(times(l2_tile_w_q, 40'(l2_edge_col_q[e]), 40'(l2_edge_col3_q[e])));
-      edge_row_step[e] = 24'(times(l2_tile_h_q, 40'(l2_edge_row_q[e]), 40'(l2_edge_row3_q[e])));
+      edge_col_step[e] = 24'(times(3'(LANES), 40'(l2_edge_col_q[e]), 40'(l2_edge_col3_q[e])));
     end
-    height_col_step = times(l2_tile_w_q, l2_height_col_q, l2_height_col3_q);
-    height_row_step = times(l2_tile_h_q, l2_height_row_q, l2_height_row3_q);
+    height_col_step = times(3'(LANES), l2_height_col_q, l2_height_col3_q);
   end
 
   // tile movement
@@ -373,8 +326,8 @@ module cell_traverse #(
   logic [9:0]  col_ahead;
   logic [3:0]  row_ahead;
 
-  assign col_ahead = walk_col_q + {7'd0, walk_tile_w_q};
-  assign row_ahead = {1'b0, walk_row_q} + {1'b0, walk_tile_h_q};
+  assign col_ahead = walk_col_q + 10'(LANES);
+  assign row_ahead = {1'b0, walk_row_q} + 4'd1;
   assign next_col  = col_ahead <= {1'b0, walk_col_hi_q};
   assign next_row  = row_ahead <= {1'b0, walk_row_hi_q};
   assign walk_last = walk_marker_q | (!next_col & !next_row);
@@ -398,15 +351,10 @@ module cell_traverse #(
       walk_col_lo_q        <= l2_col_lo_q;
       walk_col_hi_q        <= l2_col_hi_q;
       walk_row_hi_q        <= l2_row_hi_q;
-      walk_tile_w_q        <= l2_tile_w_q;
-      walk_tile_h_q        <= l2_tile_h_q;
-      walk_used_q          <= lane_used;
-      walk_lane_col_q      <= lane_col;
-      walk_lane_row_q      <= lane_row;
       walk_edge_col_q      <= edge_col_step;
-      walk_edge_row_q      <= edge_row_step;
+      walk_edge_row_q      <= l2_edge_row_q;
       walk_height_col_q    <= height_col_step;
-      walk_height_row_q    <= height_row_step;
+      walk_height_row_q    <= l2_height_row_q;
       walk_edge_offset_q   <= lane_edge_offset;
       walk_height_offset_q <= lane_height_offset;
       walk_col_q           <= {1'b0, l2_col_lo_q};
@@ -473,16 +421,15 @@ module cell_traverse #(
     end
   end
 
+  // The walk never passes the last box row, so only the columns are checked.
   for (genvar j = 0; j < LANES; j++) begin : g_lane
     logic [9:0]         col;
-    logic [2:0]         row;
     logic               in_box;
     logic signed [23:0] edge_value [3];
     logic signed [39:0] height_value;
 
-    assign col    = walk_col_q + {8'd0, walk_lane_col_q[j]};
-    assign row    = walk_row_q + {1'b0, walk_lane_row_q[j]};
-    assign in_box = walk_used_q[j] & (col <= {1'b0, walk_col_hi_q}) & ({1'b0, walk_row_q} + {2'b00, walk_lane_row_q[j]} <= {1'b0, walk_row_hi_q});
+    assign col    = walk_col_q + 10'(j);
+    assign in_box = col <= {1'b0, walk_col_hi_q};
 
     for (genvar e = 0; e < 3; e++) begin : g_test
       assign edge_value[e] = walk_edge_q[e] + walk_edge_offset_q[j][e];
@@ -501,7 +448,7 @@ module cell_traverse #(
     always_ff @(posedge clk) begin
       if (emit) begin
         out_col[j]   <= col[8:0];
-        out_row[j]   <= walk_base_q + {9'd0, row};
+        out_row[j]   <= walk_base_q + {9'd0, walk_row_q};
         out_value[j] <= height_value;
       end
     end

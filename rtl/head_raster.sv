@@ -1,7 +1,7 @@
 // Partition of one head: profile input, setup, mask, triangle buffer,
 // traversal, interpolation and cell output.
 module head_raster #(
-  parameter int LANES = 1
+  parameter int LANES = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
