@@ -1,51 +1,52 @@
 // Read-compare-write merge of one grid bank
 //
-// Every operation reads its word on port 1, merges its height into the read
-// word and writes the word back on port 0, one operation per cycle. The macro
-// samples port 0 at a rising edge and writes at the following falling edge,
-// where port 1 also reads, so the three writes issued before an operation are
-// not yet safe to read from the array. We keep those three writes and forward
-// the youngest one with the same address in place of the read data.
+// Every operation reads its word on port 1, merges its heights into the
+// halves that its mask names and writes the word back on port 0, one
+// operation per cycle. The macro samples port 0 at a rising edge and writes
+// at the following falling edge, where port 1 also reads, so the three writes
+// issued before an operation are not yet safe to read from the array. We keep
+// those three writes and forward the youngest one with the same address in
+// place of the read data.
 module grid_merge (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        flush,
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             flush,
 
   // operation from the crossbar
-  input  logic        op_cell,
-  input  logic        op_retire,
-  input  logic        op_clear,
-  input  logic [8:0]  op_addr,
-  input  logic        op_half,
-  input  logic [15:0] op_height,
+  input  logic             op_cell,
+  input  logic             op_retire,
+  input  logic             op_clear,
+  input  logic [8:0]       op_addr,
+  input  logic [1:0]       op_mask,
+  input  logic [1:0][15:0] op_height,
 
   // bank port 1
-  output logic        read_csb,
-  output logic [8:0]  read_addr,
-  input  logic [31:0] read_data,
+  output logic             read_csb,
+  output logic [8:0]       read_addr,
+  input  logic [31:0]      read_data,
 
   // bank port 0
-  output logic        write_csb,
-  output logic        write_web,
-  output logic [3:0]  write_mask,
-  output logic [8:0]  write_addr,
-  output logic [31:0] write_data,
+  output logic             write_csb,
+  output logic             write_web,
+  output logic [3:0]       write_mask,
+  output logic [8:0]       write_addr,
+  output logic [31:0]      write_data,
 
   // to retirement
-  output logic        cell_written,
-  output logic [2:0]  cell_written_row,
-  output logic        retire_valid,
-  output logic [31:0] retire_word
+  output logic             cell_written,
+  output logic [2:0]       cell_written_row,
+  output logic             retire_valid,
+  output logic [31:0]      retire_word
 );
 
   // issue stage, drives port 1
-  logic        issue_cell;
-  logic        issue_retire;
-  logic        issue_clear;
-  logic        issue_read_n;
-  logic [8:0]  issue_addr;
-  logic        issue_half;
-  logic [15:0] issue_height;
+  logic             issue_cell;
+  logic             issue_retire;
+  logic             issue_clear;
+  logic             issue_read_n;
+  logic [8:0]       issue_addr;
+  logic [1:0]       issue_mask;
+  logic [1:0][15:0] issue_height;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -63,7 +64,7 @@ module grid_merge (
 
   always_ff @(posedge clk) begin
     issue_addr   <= op_addr;
-    issue_half   <= op_half;
+    issue_mask   <= op_mask;
     issue_height <= op_height;
   end
 
@@ -71,12 +72,12 @@ module grid_merge (
   assign read_addr = issue_addr;
 
   // access stage, the macro reads at the falling edge
-  logic        access_cell;
-  logic        access_retire;
-  logic        access_clear;
-  logic [8:0]  access_addr;
-  logic        access_half;
-  logic [15:0] access_height;
+  logic             access_cell;
+  logic             access_retire;
+  logic             access_clear;
+  logic [8:0]       access_addr;
+  logic [1:0]       access_mask;
+  logic [1:0][15:0] access_height;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -92,18 +93,18 @@ module grid_merge (
 
   always_ff @(posedge clk) begin
     access_addr   <= issue_addr;
-    access_half   <= issue_half;
+    access_mask   <= issue_mask;
     access_height <= issue_height;
   end
 
   // merge stage
-  logic        merge_cell;
-  logic        merge_retire;
-  logic        merge_clear;
-  logic [8:0]  merge_addr;
-  logic        merge_half;
-  logic [15:0] merge_height;
-  logic [31:0] read_word;
+  logic             merge_cell;
+  logic             merge_retire;
+  logic             merge_clear;
+  logic [8:0]       merge_addr;
+  logic [1:0]       merge_mask;
+  logic [1:0][15:0] merge_height;
+  logic [31:0]      read_word;
 
   // write register and the two writes before it
   logic        write_valid;
@@ -149,7 +150,7 @@ module grid_merge (
 
   always_ff @(posedge clk) begin
     merge_addr   <= access_addr;
-    merge_half   <= access_half;
+    merge_mask   <= access_mask;
     merge_height <= access_height;
   end
 
@@ -173,21 +174,16 @@ module grid_merge (
     end
   end
 
-  // keep the higher height
-  logic [15:0] old_height;
-  logic [15:0] new_height;
+  // keep the higher height of each half
   logic [31:0] merged_word;
 
-  assign old_height = merge_half ? latest_word[31:16] : latest_word[15:0];
-  assign new_height = (merge_height > old_height) ? merge_height : old_height;
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    logic [15:0] old_height;
+    logic        higher;
 
-  always_comb begin
-    merged_word = latest_word;
-    if (merge_half) begin
-      merged_word[31:16] = new_height;
-    end else begin
-      merged_word[15:0] = new_height;
-    end
+    assign old_height = latest_word[16 * half +: 16];
+    assign higher     = merge_mask[half] && (merge_height[half] > old_height);
+    assign merged_word[16 * half +: 16] = higher ? merge_height[half] : old_height;
   end
 
   // write register, drives port 0

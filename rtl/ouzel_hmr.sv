@@ -353,19 +353,19 @@ module ouzel_hmr (
   );
 
   // crossbar
-  logic [3:0]       count_valid;
-  logic [3:0][2:0]  count_row;
-  logic [3:0]       top_cell_late;
-  logic             clear_issue;
-  logic [8:0]       clear_addr;
-  logic             retire_issue;
-  logic [8:0]       retire_addr;
-  logic [3:0]       bank_cell;
-  logic [3:0]       bank_retire;
-  logic [3:0]       bank_clear;
-  logic [3:0][8:0]  bank_addr;
-  logic [3:0]       bank_half;
-  logic [3:0][15:0] bank_height;
+  logic [3:0]            count_valid;
+  logic [3:0][2:0]       count_row;
+  logic [3:0]            top_cell_late;
+  logic                  clear_issue;
+  logic [8:0]            clear_addr;
+  logic                  retire_issue;
+  logic [8:0]            retire_addr;
+  logic [3:0]            bank_cell;
+  logic [3:0]            bank_retire;
+  logic [3:0]            bank_clear;
+  logic [3:0][8:0]       bank_addr;
+  logic [3:0][1:0]       bank_mask;
+  logic [3:0][1:0][15:0] bank_height;
 
   cell_xbar u_xbar (
     .clk          (core_clk),
@@ -391,7 +391,7 @@ module ouzel_hmr (
     .bank_retire  (bank_retire),
     .bank_clear   (bank_clear),
     .bank_addr    (bank_addr),
-    .bank_half    (bank_half),
+    .bank_mask    (bank_mask),
     .bank_height  (bank_height)
   );
 
@@ -418,7 +418,7 @@ module ouzel_hmr (
     .op_retire        (bank_retire[0]),
     .op_clear         (bank_clear[0]),
     .op_addr          (bank_addr[0]),
-    .op_half          (bank_half[0]),
+    .op_mask          (bank_mask[0]),
     .op_height        (bank_height[0]),
     .read_csb         (read_csb[0]),
     .read_addr        (read_addr[0]),
@@ -455,7 +455,7 @@ module ouzel_hmr (
     .op_retire        (bank_retire[1]),
     .op_clear         (bank_clear[1]),
     .op_addr          (bank_addr[1]),
-    .op_half          (bank_half[1]),
+    .op_mask          (bank_mask[1]),
     .op_height        (bank_height[1]),
     .read_csb         (read_csb[1]),
     .read_addr        (read_addr[1]),
@@ -492,7 +492,7 @@ module ouzel_hmr (
     .op_retire        (bank_retire[2]),
     .op_clear         (bank_clear[2]),
     .op_addr          (bank_addr[2]),
-    .op_half          (bank_half[2]),
+    .op_mask          (bank_mask[2]),
     .op_height        (bank_height[2]),
     .read_csb         (read_csb[2]),
     .read_addr        (read_addr[2]),
@@ -529,7 +529,7 @@ module ouzel_hmr (
     .op_retire        (bank_retire[3]),
     .op_clear         (bank_clear[3]),
     .op_addr          (bank_addr[3]),
-    .op_half          (bank_half[3]),
+    .op_mask          (bank_mask[3]),
     .op_height        (bank_height[3]),
     .read_csb         (read_csb[3]),
     .read_addr        (read_addr[3]),
