@@ -374,7 +374,8 @@ Grid banks
 Word ``k`` of a row holds columns ``2k`` (bits 15:0) and ``2k+1`` (bits 31:16).
 A cell goes to bank ``col[2:1]`` at address ``{row[2:0], col[8:3]}``. A cell of
 height ``h`` replaces the stored half-word ``old`` with ``max(old, h)``, so
-the order in which heads write one cell does not change the result.
+the order in which heads write one cell does not change the result. One bank
+operation writes one cell or both cells of a word from one head.
 
 Retirement
 ~~~~~~~~~~

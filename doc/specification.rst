@@ -42,25 +42,29 @@ highest height.
      - ``ouzel_hmr``
      - 1
      - 11,000 of its own
-     - 14,300 of its own (run R04)
+     - 17,000 of its own (``make top-synth``; 14,300 in run R04)
    * - partition
      - ``head_raster``
      - ``u_head0`` to ``u_head3``
      - 17,000 each at ``LANES = 2``
-     - 32,300 each at ``LANES = 1`` (run R20; 42,700 in run R03)
+     - 33,500 each at ``LANES = 2`` (``make head-synth``; 42,700 in run R03)
 
 The first estimates come from the requirements. The corrected plan is the
 implemented size, and the reports measure against it. The partition counts
-2.5 times its estimate for two reasons. The plain Yosys recipe already gave
+twice its estimate for two reasons. The plain Yosys recipe already gave
 22,244 cells at ``LANES = 1`` after the area rework (run R01), because the
 setup's reciprocal and gradient products need more pipeline registers than the
 estimate allowed. The flow's delay-driven mapping then builds the multipliers
 and adders from many small, fast cells, which nearly doubles the count
-(42,734 cells and 300,710 um2 in run R03). Since run R20 the logic is mapped
-for area, with only the adders mapped for delay, and synthesis puts a clock
-gate in place of the hold multiplexers of every enable group, which gives
-32,258 cells and 249,594 um2. The count is not a measure of area on its own,
-so the outline follows the partition's synthesized area (below).
+(42,734 cells and 300,710 um2 in run R03). The flow maps the logic for area,
+with only the adders mapped for delay, and synthesis puts a clock gate in
+place of the hold multiplexers of every enable group. With that recipe
+``make head-synth`` gives 33,501 cells and 259,710 um2 at ``LANES = 2`` and
+32,258 cells and 249,594 um2 at ``LANES = 1`` (run R20). The second lane
+adds 612 cells to ``cell_traverse``, 591 to ``cell_out`` and 86 to
+``height_interp``. The top's own logic synthesizes to 17,035 cells and
+136,516 um2 (``make top-synth``). The count is not a measure of area on its
+own, so the outline follows the partition's synthesized area (below).
 
 Partition ``head_raster``
 -------------------------
@@ -135,12 +139,54 @@ setup sees 1,022 triangles in those 1,025 cycles, which is the one triangle per
 cycle that setup is built for. The reference workload sends a profile every
 1,100 cycles per head, which leaves 75 cycles (about 7%) of slack.
 
-At one row per profile a triangle's candidate box is about one column by one
-row, so it holds one or two centres, and two lanes finish it in one cycle.
-Traversal therefore keeps pace with setup. Larger steps between profiles give
-taller boxes that take two or more cycles, and ``tri_fifo`` absorbs the
-difference until bank capacity sets the limit (below). ``LANES`` may be set
-from 1 to 4, and it sets most of the partition's size.
+The partition is built with ``LANES = 2``, and the two lanes test two
+neighbouring centres of one box row per cycle. At one row per profile a
+triangle's candidate box is one row high. While each head's point ``i`` lies
+within 8 sixteenths of a fixed position 16i + o, whatever the offset ``o``, a
+triangle's three vertices span at most 24 sixteenths and its box holds one or
+two centres, so traversal finishes every triangle in one cycle and keeps pace
+with setup. A box of ``w`` columns and ``h`` rows takes ``h`` times ``w / 2``
+cycles, rounded up, so larger steps between profiles give taller boxes that
+take two or more cycles, and ``tri_fifo`` absorbs the difference until
+traversal sets the limit (the bench's ``tworow`` run, at two rows per profile,
+reports 1,906 cycles a profile). ``LANES`` may be set from 1 to 4, and it sets
+most of the partition's size.
+
+We measure the rate at the top's ports on streams of one row per profile
+(header Y = 16r + 8), 512 points a profile and one a column, every point
+valid, heights from the reference model's smooth belt surface, sources
+always valid and ``row_ready`` always high. The figure is the mean interval
+between accepted headers from each head's fourth header to its last, over 24
+profiles, and the table gives the worst head. The runs use the top-level
+testbench on streams and expected rows from the reference model, and every
+run also passes the bench's row and counter checks.
+
+.. list-table:: Rate at the top's ports
+   :header-rows: 1
+
+   * - stream (point ``i`` of head ``n``, ``u`` uniform in 0 to 8)
+     - cycles a profile
+   * - head 0 alone, X = 16i + 4 + u
+     - 1,026.0
+   * - four heads, X = 16i + 8 + 3n
+     - 1,026.0
+   * - four heads, X = 16i + 4 + u
+     - 1,026.0
+   * - four heads, X = 16i + o(n) + u, offsets o(n) uniform in 0 to 15, 40
+       seeds
+     - 1,026.0 on every seed
+   * - four heads with the same X, X = 16i + 0, 8 or 15
+     - 1,026.0
+   * - the workload case's generator, seeds 1 to 8, 20 profiles, with its 2%
+       invalid points, and again with them valid
+     - 1,026.0
+   * - four heads, X = 16i + 4 + u or 16i + o(n) + u (6 streams of 48
+       profiles), a profile offered every 1,100 cycles
+     - every header taken at most 1 cycle after its offer
+
+The bench's ``workload`` run, which counts from the first header to the last
+point, reports ``profile_cycles`` 1,026. Each head thus runs at its input rate
+of 1,025 cycles a profile, with 74 cycles (6.7%) to spare against 1,100.
 
 Top ``ouzel_hmr``
 -----------------
@@ -154,11 +200,14 @@ Top ``ouzel_hmr``
      - one head's previous profile each, on port 0 only, read data registered
        beside the macro
    * - ``cell_xbar``
-     - a 4-entry FIFO per partition, then a round-robin arbiter per bank
+     - per partition a band check, a pair register that joins the two cells of
+       one word and a 4-entry FIFO of bank operations, then a round-robin
+       arbiter per bank
    * - ``u_bank0`` to ``u_bank3`` with ``grid_merge``
      - one read-compare-write per cycle and bank: read on port 1, read data
-       registered beside the macro, forwarding mux, two 16-bit compares, merge
-       select into the write register, write on port 0
+       registered beside the macro, forwarding mux, one 16-bit compare for
+       each half that the operation's mask names, merge select into the write
+       register, write on port 0
    * - ``row_retire``
      - per-row in-flight counters, row closing, retirement reads that send a
        word and write 0 in its place, 64-bit output with a skid FIFO, the
@@ -170,32 +219,45 @@ Top ``ouzel_hmr``
      - lock synchronizers, reset synchronizers, test-mode bypass
 
 A cell goes to bank ``col[2:1]`` at address ``{row[2:0], col[8:3]}``, so the
-consecutive columns of one head spread over all four banks in pairs.
+consecutive columns of one head spread over all four banks in pairs. A bank
+operation carries a 2-bit half mask and two heights, and writes one cell or
+both cells of its word.
 
-``cell_ready`` is registered at the top and again in the partition, so two
-cells can still arrive after the top lowers it. The crossbar FIFO has four
-entries, two for those cells and two so that a head sending on consecutive
-cycles does not see ``cell_ready`` fall at every cell.
+The pair register holds a head's latest operation. A cell of the other half of
+the same word and row joins it, a cell of any other word pushes it into the
+FIFO and takes its place, and it moves to the FIFO by itself when the FIFO is
+empty. Cells are therefore joined only while the head's FIFO is busy, that is
+while its bank is contended. An operation is counted in flight once, when its
+first cell arrives, so the in-flight counters of ``row_retire`` count
+operations and each bank write takes one off.
+
+``cell_ready`` is registered at the top and again in the partition, so three
+cells can still arrive after the cycle whose occupancy decides it. Each of
+them can push the pair register into the FIFO, but the last one stays in the
+pair register, so the crossbar holds ``cell_ready`` high while the FIFO and
+the pair register together hold at most two operations.
 
 Merge pipeline and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A cell takes at most 6 cycles from a partition's output register to its bank
-write when there is no contention: crossbar FIFO, grant, SRAM read, read
-register, merge register, write. The macro takes port 0's inputs at a rising
-edge and writes the array at the following falling edge, so a word that one
-operation reads can still be on its way into the array for the next three
-operations. ``grid_merge`` keeps the merged word and address of each of these
-three writes and forwards the youngest one whose address matches into the
+A cell takes at most 7 cycles from a partition's output register to its bank
+write when there is no contention: pair register, crossbar FIFO, grant, SRAM
+read, read register, merge register, write. The macro takes port 0's inputs at
+a rising edge and writes the array at the following falling edge, so a word
+that one operation reads can still be on its way into the array for the next
+three operations. ``grid_merge`` keeps the merged word and address of each of
+these three writes and forwards the youngest one whose address matches into the
 compare.
 
-For example, head 0 sends cells (100, 5) and (101, 5) two cycles apart. Both
-land in word 332 of bank 2, in the two halves. The second read returns the word
-from before the first write, and only forwarding at distance 2 keeps column 100.
-A head at one cell per two cycles makes this happen on almost every word, and
-four heads writing one cell make it happen at distances 1 and 3 as well.
-Because the merge keeps the maximum, the order in which the heads reach one
-cell does not change the result.
+For example, head 0 sends cells (100, 5) and (101, 5) two cycles apart while
+its FIFO is empty, so the first leaves the pair register before the second
+arrives. Both land in word 332 of bank 2, in the two halves, as two
+operations. The second read returns the word from before the first write, and
+only forwarding at distance 2 keeps column 100. A head at one cell per two
+cycles makes this happen on almost every word, and four heads writing one cell
+make it happen at distances 1 and 3 as well. Because the merge keeps the
+maximum, neither the order in which the heads reach one cell nor whether two
+cells share an operation changes the result.
 
 Row retirement
 ~~~~~~~~~~~~~~
@@ -240,26 +302,39 @@ Bank load
 ---------
 
 Every profile adds about 512 cells per head for each row of belt advance, and
-every retired row costs 256 bank operations. At the reference workload's one
-row per profile, four heads give::
+every retired row costs 256 bank operations. The crossbar joins a head's two
+cells of one word into one operation while the head's FIFO is busy (see Top
+units), so a head needs between 256 and 512 operations a row. At the
+reference workload's one row per profile, four heads give::
 
-   4 x 512 + 256 = 2,304 operations per profile
+   4 x 256 + 256 = 1,280 operations per profile, every word joined
+   4 x 512 + 256 = 2,304 operations per profile, none joined
    4 banks x 1,100 cycles = 4,400 operations per profile
-   2,304 / 4,400 = 52% busy
+   29% to 52% busy
 
-At ``k`` rows per profile the demand is ``2,304 k``, so the banks keep up only
-to ``k = 4,400 / 2,304 = 1.9`` rows per profile. If the heads run at their own
-maximum of one profile per 1,025 cycles the bound drops to
-``4,100 / 2,304 = 1.8``. The strip rule accepts steps of up to 4 rows, and
-larger steps are served at a lower profile rate, with ``in_ready`` low while
-the partitions wait for the crossbar. ``cell_out`` may join a head's two cells
-of one word into one operation, which roughly halves the cell demand and moves
-the bound to about 3.4 rows per profile.
+The average does not set the rate on its own. The four heads write the same
+columns at about the same time, and with one cell per operation a head's FIFO
+holds both cells of a word for the same bank. The heads then wait for one bank
+together while the other three idle, and move on to the next bank together:
+four heads at X = 16i + 8 + 3n took 1,340 cycles a profile with single-cell
+operations, with 4-entry and with 16-entry FIFOs (measured as in Partition
+throughput). Joined, a FIFO holds one operation per bank in a row, so a head
+that is granted moves on to the next bank at once, and the heads spread over
+the banks.
+
+At ``k`` rows per profile the joined demand is ``1,280 k``, so the banks keep
+up to ``k = 4,400 / 1,280 = 3.4`` rows per profile, or ``4,100 / 1,280 = 3.2``
+if the heads run at their own maximum of one profile per 1,025 cycles.
+Traversal sets the limit before that, at one cycle per box row (Partition
+throughput). The strip rule accepts steps of up to 4 rows, and larger steps
+are served at a lower profile rate, with ``in_ready`` low while the partitions
+wait.
 
 The reference model's run of the workload case (20 profiles per head, seed 1)
-gives 470 to 475 cells per head per profile and a bank load of 48.8%, a little
-below the arithmetic above, which counts every column as written. The bench's
-``workload`` run measures the RTL's figure (planned).
+gives 470 to 475 cells per head per profile and a bank load of 48.8% with one
+operation per cell, a little below the arithmetic above, which counts every
+column as written. The bench's ``workload`` run reports 1,026 cycles a
+profile.
 
 Clocks and resets
 -----------------
