@@ -61,7 +61,7 @@ with only the adders mapped for delay, and synthesis puts a clock gate in
 place of the hold multiplexers of every enable group. With that recipe
 ``make head-synth`` gives 33,501 cells and 259,710 um2 at ``LANES = 2`` and
 32,258 cells and 249,594 um2 at ``LANES = 1`` (run R20). The second lane
-adds 612 cells to ``cell_traverse``, 591 to ``cell_out`` and 86 to
+adds 576 cells to ``cell_traverse``, 591 to ``cell_out`` and 86 to
 ``height_interp``. The top's own logic synthesizes to 17,035 cells and
 136,516 um2 (``make top-synth``). The count is not a measure of area on its
 own, so the outline follows the partition's synthesized area (below).
