@@ -152,41 +152,37 @@ traversal sets the limit (the bench's ``tworow`` run, at two rows per profile,
 reports 1,906 cycles a profile). ``LANES`` may be set from 1 to 4, and it sets
 most of the partition's size.
 
-We measure the rate at the top's ports on streams of one row per profile
-(header Y = 16r + 8), 512 points a profile and one a column, every point
-valid, heights from the reference model's smooth belt surface, sources
-always valid and ``row_ready`` always high. The figure is the mean interval
-between accepted headers from each head's fourth header to its last, over 24
-profiles, and the table gives the worst head. The runs use the top-level
-testbench on streams and expected rows from the reference model, and every
-run also passes the bench's row and counter checks.
+The rate is measured at the top's ports on the bench's ``angles`` case, in
+which four heads see the belt from different angles. Each profile advances one
+row (header Y = 16r + 8) and holds 512 points, one a column, every one valid,
+with heights from the reference model's belt surface. Head ``n`` puts point
+``i`` at X = 16i + o(n) + u, with offsets o(n) of 2, 7, 11 and 14 sixteenths
+and ``u`` uniform in 0 to 8. The sources are always valid and ``row_ready``
+is always high. The figure is the worst head's mean core cycles a profile
+from its fourth header to its last point, over 24 profiles.
 
-.. list-table:: Rate at the top's ports
+.. list-table:: Rate at the top's ports (sign-off bench, run R21)
    :header-rows: 1
 
-   * - stream (point ``i`` of head ``n``, ``u`` uniform in 0 to 8)
+   * - bench run
+     - stream
      - cycles a profile
-   * - head 0 alone, X = 16i + 4 + u
-     - 1,026.0
-   * - four heads, X = 16i + 8 + 3n
-     - 1,026.0
-   * - four heads, X = 16i + 4 + u
-     - 1,026.0
-   * - four heads, X = 16i + o(n) + u, offsets o(n) uniform in 0 to 15, 40
-       seeds
-     - 1,026.0 on every seed
-   * - four heads with the same X, X = 16i + 0, 8 or 15
-     - 1,026.0
-   * - the workload case's generator, seeds 1 to 8, 20 profiles, with its 2%
-       invalid points, and again with them valid
-     - 1,026.0
-   * - four heads, X = 16i + 4 + u or 16i + o(n) + u (6 streams of 48
-       profiles), a profile offered every 1,100 cycles
-     - every header taken at most 1 cycle after its offer
+   * - ``angles``
+     - four heads as above
+     - 1,026
+   * - ``anglesalone``
+     - head 0 alone, the others disabled
+     - 1,026
+   * - ``workload``
+     - the reference workload case, with 2% invalid points, from the first
+       header to the last point
+     - 1,026
+   * - ``tworow``
+     - two rows of advance a profile
+     - 1,906
 
-The bench's ``workload`` run, which counts from the first header to the last
-point, reports ``profile_cycles`` 1,026. Each head thus runs at its input rate
-of 1,025 cycles a profile, with 74 cycles (6.7%) to spare against 1,100.
+Each head thus runs at its input rate, with 74 cycles (6.7%) to spare against
+1,100. Run R21 also gives a sweep over further streams of this kind.
 
 Top ``ouzel_hmr``
 -----------------
@@ -350,10 +346,9 @@ columns at about the same time, and with one cell per operation a head's FIFO
 holds both cells of a word for the same bank. The heads then wait for one bank
 together while the other three idle, and move on to the next bank together:
 four heads at X = 16i + 8 + 3n took 1,340 cycles a profile with single-cell
-operations, with 4-entry and with 16-entry FIFOs (measured as in Partition
-throughput). Joined, a FIFO holds one operation per bank in a row, so a head
-that is granted moves on to the next bank at once, and the heads spread over
-the banks.
+operations, with 4-entry and with 16-entry FIFOs (run R21). Joined, a FIFO
+holds one operation per bank in a row, so a head that is granted moves on to
+the next bank at once, and the heads spread over the banks.
 
 At ``k`` rows per profile the joined demand is ``1,280 k``, so the banks keep
 up to ``k = 4,400 / 1,280 = 3.4`` rows per profile, or ``4,100 / 1,280 = 3.2``
