@@ -245,8 +245,10 @@ Profile stream
 ~~~~~~~~~~~~~~
 
 A beat is transferred at each rising edge at which ``in_valid`` and
-``in_ready`` are both high. ``in_ready`` comes from a register, so it falls one
-cycle after ``rst_n`` or ``cfg_enable`` falls at the pin. Because
+``in_ready`` are both high. ``rst_n`` and ``cfg_enable`` are registered at the
+pin, and ``in_ready`` is low from the second rising edge at which either is
+sampled low. Beats transferred at the first two such edges drain after
+``cfg_enable`` falls and are discarded after ``rst_n`` falls. Because
 ``cfg_discard`` is also registered at the pin, a beat transferred in the cycle
 of the pulse or in the cycle after it is discarded with the rest, and
 ``in_ready`` is low in the cycle after that. A partition accepts one point every two cycles on average,
@@ -288,7 +290,9 @@ Watermark
 The first accepted header with Y sets ``low_row = (Y + 7) >> 4`` (the first
 row whose centre lies at or above Y) and raises ``low_row_valid``. When the
 last cell of a profile has left the partition, ``low_row`` takes the value
-``(Y + 7) >> 4`` of that profile. A later strip break can therefore lower it.
+``(Y + 7) >> 4`` of that profile. A profile cut short by a disable or an
+early header ends when the next header is accepted. A later strip break can
+therefore lower the watermark.
 ``low_row_valid`` is cleared by reset, by ``cfg_discard``, and when the
 partition is idle with ``cfg_enable`` low. The watermark is past row ``r``
 when ``(low_row - r) mod 4096`` lies in 1 to 2047.
@@ -414,9 +418,14 @@ only the clear follows. A ``cfg_discard`` pulse that meets a partition's own
 reset has no effect there. For the clear, the top writes 0 to all 512 words
 of the four banks in parallel, which takes 512 cycles. During this time ``band_valid`` is low and no cell is
 accepted. At the end ``band_base`` takes the value of ``START_ROW`` and
-``band_valid`` rises. A row being retired when ``START_ROW`` is written is cut
-off: its remaining beats are not sent, and a beat already in the output FIFO
-is still sent.
+``band_valid`` rises. A write during the clear starts the discard and clear
+again.
+
+A row being retired when ``START_ROW`` is written is cut when the write
+reaches the core, before its ``pready``. At most 9 of its beats (the output
+FIFO's 8 and the output register's 1) are still sent, without ``row_last``
+unless the row's last beat is among them, and before any beat of the new
+band, whose first row comes no earlier than the end of the clear.
 
 Flush
 ~~~~~
@@ -424,9 +433,10 @@ Flush
 A write of 1 to ``FLUSH`` starts a flush, and the sources are expected to be
 stopped while it runs. During the flush an idle head holds no row, and a busy
 head holds rows as in section "Retirement". A watermark counts for the flush
-when its head is enabled, its ``low_row_valid`` is high and it is past
-``band_base``. As long as a counting watermark exists, row ``band_base``
-retires when its in-flight count is zero and no head holds it. A head that
+when its head is enabled, its ``low_row_valid`` is high and
+``(low_row - band_base) mod 4096`` lies in 1 to 2047. As long as a counting
+watermark exists, row ``band_base`` retires when its in-flight count is zero
+and no head holds it. A head that
 stopped early therefore does not stop the band while another head still
 holds cells beyond it.
 
@@ -435,14 +445,18 @@ no counting watermark is left, no row is retiring and the row output holds
 no beat. Every row before the furthest watermark has then left, its last beat
 taken by the sink. With no enabled head, or none with a counting watermark,
 the flush ends as soon as the enabled heads are idle and the row output is
-empty. A ``START_ROW`` write during a flush ends it without ``FLUSH_DONE``.
+empty. A ``START_ROW`` write ends a running flush, which then does not set
+``FLUSH_DONE``.
 
 APB registers
 -------------
 
 Addresses are byte addresses; only word accesses are defined. Reads of an
 undefined address return 0, writes to it are ignored, and neither sets
-``pslverr``.
+``pslverr``. Writes to RO registers are ignored and do not set ``pslverr``
+either. A write to ``CTRL`` or ``STEP_LIMIT`` takes effect before its
+``pready`` rises. Beats and triangles in flight at the write may be treated
+with either value.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -562,8 +576,10 @@ core performs no request that was raised before it, and it performs every
 access at most once.
 
 ``apb_presetn`` resets the APB domain alone, through its own synchronizer.
-While it is low ``apb_pready`` is low and no transfer is accepted. The core's
-configuration and the data path are not affected. The core sees the APB reset
+While it is low ``apb_pready`` is low and no transfer is accepted. The APB
+domain leaves reset at the second ``apb_pclk`` edge after ``apb_presetn``
+rises, and an access begun before then waits for it with ``pready`` low. The
+core's configuration and the data path are not affected. The core sees the APB reset
 from the second or third ``core_clk`` edge after ``apb_presetn`` falls until
 the fourth or fifth after the APB reset synchronizer releases, and performs no
 access in that time. A cut access has been applied whole before it, or is not
@@ -600,6 +616,9 @@ Clocks
      - port ``ref_clk`` through the PLL bypass
      - shift
      - 50 ns
+
+``apb_pclk`` may stop while no access is in progress, and the core is not
+affected.
 
 ``core_clk_out`` is the core clock, branched near the PLL and balanced so that
 its edge leaves the block in phase with the mean clock at the port registers.

@@ -133,11 +133,12 @@ still write (interface specification, sections "Band window" and
 Partition throughput
 ~~~~~~~~~~~~~~~~~~~~
 
-A profile is one header and 512 points. At two line-buffer cycles a point it
-takes 1 + 2 x 512 = 1,025 cycles. Points 1 to 511 close two triangles each, so
-setup sees 1,022 triangles in those 1,025 cycles, which is the one triangle per
-cycle that setup is built for. The reference workload sends a profile every
-1,100 cycles per head, which leaves 75 cycles (about 7%) of slack.
+A profile is one header and 512 points. The partition takes a beat every
+second cycle, the header included, so a profile takes 2 x 513 = 1,026 cycles.
+Points 1 to 511 close two triangles each, so setup sees 1,022 triangles in
+those 1,026 cycles, which is the one triangle per cycle that setup is built
+for. The reference workload sends a profile every 1,100 cycles per head, which
+leaves 74 cycles (about 7%) of slack.
 
 The partition is built with ``LANES = 2``, and the two lanes test two
 neighbouring centres of one box row per cycle. At one row per profile a
@@ -351,8 +352,8 @@ holds one operation per bank in a row, so a head that is granted moves on to
 the next bank at once, and the heads spread over the banks.
 
 At ``k`` rows per profile the joined demand is ``1,280 k``, so the banks keep
-up to ``k = 4,400 / 1,280 = 3.4`` rows per profile, or ``4,100 / 1,280 = 3.2``
-if the heads run at their own maximum of one profile per 1,025 cycles.
+up to ``k = 4,400 / 1,280 = 3.4`` rows per profile, or ``4,104 / 1,280 = 3.2``
+if the heads run at their own maximum of one profile per 1,026 cycles.
 Traversal sets the limit before that, at one cycle per box row (Partition
 throughput). The strip rule accepts steps of up to 4 rows, and larger steps
 are served at a lower profile rate, with ``in_ready`` low while the partitions
