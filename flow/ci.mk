@@ -21,11 +21,12 @@ ci-model:
 
 ci-bench:
 	@mkdir -p $(CI)
-	signoff run signoff/head_raster.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/head_bench
+	signoff run signoff/head_raster.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(CI)/head_bench
 	signoff run signoff/ouzel_hmr.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(CI)/top_bench
 
 ci-mutants:
 	signoff run signoff/ouzel_hmr.toml --only mutants -j $(SIGNOFF_JOBS) --out $(CI)/top_mutants
+	signoff run signoff/head_raster.toml --only mutants -j $(SIGNOFF_JOBS) --out $(CI)/head_mutants
 
 # the partition through placement, then its scan chains and the top in parallel
 ci-flow: ci-head

@@ -169,9 +169,12 @@ attempts):
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It runs the reference model's self-test and checks that the committed
-test cases equal the generator's output, runs the bench and coverage at both
-levels and the mutants through `signoff`, and runs the four-state reset
-simulation. It then takes the partition through synthesis, floorplan, power
+test cases equal the generator's output. At each level, the partition
+(`signoff/head_raster.toml`) and the top (`signoff/ouzel_hmr.toml`), it runs
+`signoff run --only lock,design,bench,coverage` and `signoff run --only
+mutants`, so the bench, coverage and mutants of both levels are judged on
+every landing. It runs the four-state reset simulation and the reset
+crossing simulation, each with its self-test. It then takes the partition through synthesis, floorplan, power
 grid and placement with its floorplan, flow and scan shift checks, writes the
 partition's views, takes the top through synthesis, floorplan, power grid and
 placement with its scan chains and floorplan check, and runs the early
