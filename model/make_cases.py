@@ -8,7 +8,7 @@ import sys
 
 import hmr_model
 from hmr_model import POINTS, row_beats
-from workload import (Scene, head_streams, profile_beats, profile_points,
+from workload import (X_LAST, Scene, head_streams, profile_beats, profile_points,
                       reference_scene, reference_workload)
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
@@ -18,6 +18,7 @@ NOT_CHECKED = 0xFFFFFFFF
 FLAG_FLUSH = 1
 FLAG_AFTER_START_ROW = 2
 FLAG_RESUME = 4
+FLAG_BUSY_CUT = 8
 
 HEAD_BEATS_MAX = 32768
 ROW_BEATS_MAX = 16384
@@ -291,6 +292,74 @@ def enablerise_case():
                 truncate=(2 * (POINTS + 1) + 1 + cut, None, None, None))
 
 
+# Disable while the beat before the cut is still in the pipeline
+
+def disabledrain_case():
+    """Head 0 is cut after point 300 of its third profile while it still
+    works on point 299, so it is busy from before the disable until the one
+    cell of point 300 has left. That cell lies in row 1301, which head 0
+    alone holds, and all other triangles of the profile are masked, so its
+    triangle passes setup and the triangle buffer on its own. Head 1 ends
+    with its watermark at 1304."""
+    start_row = 1300
+    last = 300
+    streams = [[], [], [], []]
+
+    def plain(row, height, skip=None):
+        points = [(16 * i + 8, height + 3 * i, 0 if i == skip else 1) for i in range(POINTS)]
+        return profile_beats(16 * row, points)
+
+    beats = plain(start_row, 10000)
+    beats += plain(start_row + 1, 10000, skip=last - 1)
+    cut = len(beats) + 1 + last + 1
+    points = [(min(X_LAST, 16 * i + 16), 11000 + 3 * i, 1 if last - 1 <= i <= last else 0)
+              for i in range(POINTS)]
+    beats += profile_beats(16 * (start_row + 2), points)
+    beats += plain(start_row + 4, 10000)
+    beats += plain(start_row + 5, 10000)
+    streams[0] = beats
+    streams[1] = plain(start_row + 3, 9000) + plain(start_row + 4, 9000)
+    return Case("disabledrain", streams, start_row, 0xFFFF,
+                flags=FLAG_FLUSH | FLAG_RESUME | FLAG_BUSY_CUT, truncate=(cut, None, None, None))
+
+
+# Strip break taken while cells are held
+
+def heldbreak_case():
+    """Head 0 alone, rows 3108 and 3109, then a strip break at row 3109. The
+    strip has valid points only from 505 on, so its last 12 triangles carry
+    all its cells, in row 3108, which the head holds while the testbench
+    holds row_ready low. The first of them spans 26 columns and fills the
+    cell queue, so the other 11 and the end marker fill traversal and the
+    triangle buffer. The break sends no triangle, and the head must take
+    all of it while it holds the cells."""
+    start_row = 3100
+    y = 16 * (start_row + 8)
+    first = [(16 * i + 8, 8000, 1) for i in range(POINTS)]
+    first[505] = (16 * 480 + 8, 8000, 1)
+    strip = [(16 * i + 8, 8100 + i, 1) if i >= 505 else (16 * i + 8, 0, 0) for i in range(POINTS)]
+    last = [(16 * i + 8, 7000, 1) for i in range(POINTS)]
+    beats = profile_beats(y, first) + profile_beats(y + 16, strip) + profile_beats(y + 16, last)
+    return Case("heldbreak", [beats, [], [], []], start_row, 3000)
+
+
+# Strips whose boxes hold no centre
+
+def emptybox_case():
+    """Head 0 alone, 16 profiles that alternate between Y = 16 x 1900 and 8
+    sixteenths above it. Every second profile forms a strip of dY = 8 whose
+    centre row lies on its upper edge, so no box holds a centre, and the
+    others are backward breaks. Point 511 alternates between X = 0 and the
+    right edge, so each end marker carries a box across the whole belt."""
+    start_row = 1900
+    beats = []
+    for k in range(16):
+        points = [(16 * i + 8, 12000 + 7 * i, 1) for i in range(POINTS - 1)]
+        points.append((X_LAST if k % 2 else 0, 12000, 1))
+        beats.extend(profile_beats(16 * start_row + 8 * (k % 2), points))
+    return Case("emptybox", [beats, [], [], []], start_row, 0xFFFF)
+
+
 # Flush with one head far ahead of another
 
 def flushapart_case():
@@ -355,6 +424,9 @@ def all_cases():
         flushapart_case(),
         disabledbeat_case(),
         flushtail_case(),
+        disabledrain_case(),
+        heldbreak_case(),
+        emptybox_case(),
     ]
 
 
