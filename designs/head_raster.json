@@ -46,12 +46,12 @@
       "+test=stalls +seed=1",
       "+test=steps",
       "+test=wrap",
-      "+test=rowhold,flushtail,flushapart",
-      "+test=disable,enablerise,disabledbeat",
+      "+test=rowhold,heldbreak,flushtail,flushapart",
+      "+test=disable,enablerise,disabledrain,disabledbeat",
       "+test=corereset,coretraffic,corerelease,coreassert",
       "+test=apbreset,apbrelease,apbassert,apblock",
       "+test=samecells",
-      "+test=tworow",
+      "+test=tworow,emptybox",
       "+test=halfrow,angles,anglesalone",
       "+test=startrow"
     ],

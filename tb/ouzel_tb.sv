@@ -11,6 +11,7 @@ module ouzel_tb;
   localparam int    STALL_LIMIT = 40000;
   localparam int    PROFILE_CYCLES_LIMIT = 1100;
   localparam int    FLAG_RESUME = 2;
+  localparam int    FLAG_BUSY_CUT = 3;
 
   // clocks, resets and test pins
   realtime ref_period = 40.0;
@@ -610,8 +611,9 @@ module ouzel_tb;
     last_accepted = 0;
     apb_resets_done = 0;
 
+    // a busy cut has to write CTRL within a few cycles of the beat before it
     while (!u_sources.all_finished()) begin
-      wait_core(16);
+      wait_core(test_case.flags[FLAG_BUSY_CUT] ? 1 : 16);
       if (test_name == "apbreset")
         apb_reset_in_traffic();
       if (test_case.flags[FLAG_RESUME])
@@ -714,6 +716,8 @@ module ouzel_tb;
     hold_rows_until_flush = 1'b0;
   endtask
 
+  longint flush_done_cycle = -1;
+
   // Flush if the case asks for it, wait for every expected row, then check
   // that no more come and read the counters.
   task automatic conclude();
@@ -735,6 +739,7 @@ module ouzel_tb;
       wait_status_value(32'h4, 32'h4, $sformatf("case %s: FLUSH_DONE expected with BAND_BASE %0d",
                                                 test_case.name, end_row),
                         (test_name == "flushapart") ? 20000 : 200000, value);
+      flush_done_cycle = core_cycles;
       if (test_name == "flushtail")
         check_flush_beats_taken(value);
       if (value[27:16] != end_row)
@@ -834,6 +839,26 @@ module ouzel_tb;
     return int'(worst);
   endfunction
 
+  // Worst head's mean core cycles per profile from the fourth header
+  // accepted to the STATUS read that shows FLUSH_DONE, so work that the
+  // head still does after its last point counts.
+  function automatic int drained_profile_cycles();
+    real worst;
+    real mean;
+    worst = 0.0;
+    for (int h = 0; h < 4; h++) begin
+      if (u_sources.headers[h] < 4 || flush_done_cycle < 0)
+        continue;
+      mean = real'(flush_done_cycle - u_sources.fourth_header_cycle[h] + 1) /
+             real'(u_sources.headers[h] - 3);
+      $display("head %0d: %0d profiles from the fourth header to the end of the flush, %0.1f core cycles a profile",
+               h, u_sources.headers[h] - 3, mean);
+      if (mean > worst)
+        worst = mean;
+    end
+    return int'(worst);
+  endfunction
+
   // Runs
 
   // One case from configuration to counters. Every run that streams ends
@@ -871,7 +896,7 @@ module ouzel_tb;
       void'(u_sink.load(case_directory(name)));
     end
 
-    if (name == "flushhold") begin
+    if (name == "flushhold" || name == "heldbreak") begin
       u_sink.set_ready_mode(READY_HIGH, seed);
       u_sink.force_low = 1'b1;
       hold_rows_until_flush = 1'b1;
@@ -1276,8 +1301,18 @@ module ouzel_tb;
     longint ahead;
     int     beat;
 
-    // let the head drain what it took before the pause, with the bus idle
-    wait_core(200);
+    // Let the head drain what it took before the pause, with the bus idle.
+    // A busy cut instead writes CTRL while the beat before the cut is still
+    // in the pipeline, so the head is never idle between the two beats. It
+    // waits only until the head is ready again, so that ready falls for the
+    // write alone.
+    if (test_case.flags[FLAG_BUSY_CUT]) begin
+      do
+        @(negedge core_clk);
+      while (head_ready[h] !== 1'b1);
+    end else begin
+      wait_core(200);
+    end
     beat = u_sources.pause_at[h];
     enabled[h] = 1'b0;
     for (int i = 0; i < 4; i++)
@@ -2228,11 +2263,11 @@ module ouzel_tb;
         band_ready = 1'b1;
         plan.push_back("startrow");
       end
-      "angles", "anglesalone": begin
+      "angles", "anglesalone", "emptybox": begin
         u_sink.set_ready_mode(READY_HIGH, seed);
         plan.push_back(test_name);
       end
-      "enablerise", "flushapart", "flushtail": begin
+      "enablerise", "flushapart", "flushtail", "disabledrain": begin
         u_sink.set_ready_mode(READY_HIGH, seed);
         plan.push_back(test_name);
       end
@@ -2271,6 +2306,15 @@ module ouzel_tb;
       if (cycles > PROFILE_CYCLES_LIMIT)
         fail($sformatf("%s: %0d core cycles a profile from the fourth header on, expected at most %0d",
                        test_name, cycles, PROFILE_CYCLES_LIMIT));
+    end
+    // rate with nothing to traverse, counted until the head has drained
+    if (test_name == "emptybox") begin
+      int cycles;
+      cycles = drained_profile_cycles();
+      $display("FIGURE emptybox_profile_cycles %0d", cycles);
+      if (cycles > PROFILE_CYCLES_LIMIT)
+        fail($sformatf("emptybox: %0d core cycles a profile from the fourth header to the end of the flush, expected at most %0d",
+                       cycles, PROFILE_CYCLES_LIMIT));
     end
     if (test_name == "disabledbeat")
       u_sources.withdraw_single(0);
