@@ -1307,9 +1307,14 @@ module ouzel_tb;
     // waits only until the head is ready again, so that ready falls for the
     // write alone.
     if (test_case.flags[FLAG_BUSY_CUT]) begin
-      do
+      for (int i = 0; ; i++) begin
         @(negedge core_clk);
-      while (head_ready[h] !== 1'b1);
+        if (head_ready[h] === 1'b1)
+          break;
+        if (i > STALL_LIMIT)
+          abandon($sformatf("head %0d not ready within %0d cycles of taking beat %0d", h, STALL_LIMIT,
+                            u_sources.pause_at[h] - 1));
+      end
     end else begin
       wait_core(200);
     end
