@@ -36,11 +36,15 @@ proc top::slew_nets {file limit} {
       }
       continue
     }
+    # A port's net carries the port's name, and get_nets takes no port.
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      set pin [get_ports -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      set net ""
     }
-    set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} {
       flow::fail "slew repair: no net on $name, see $file"
     }
