@@ -250,9 +250,21 @@ clock tree uses ideal clocks.
      - 32,258 cells and 249,594 um2 at synthesis, 339,637 um2 routed, a 718.08 um square
      - 4574011
 
+   * - R21
+     - both
+     - eight RTL defects mended, two traversal lanes and joined bank operations, each with a failing test (``runs/r21_defect_mends.rst``); partition routed, finished and signed off with the record renewed; the top routed on it, its ECO stopped on a port in the slew list and is being rebuilt
+     - +0.363 (partition, sign-off)
+     - 0
+     - +0.407 / +0.056 (partition, sign-off)
+     - 0 (partition); top 72 before repair, 100 after
+     - 0 (partition)
+     - 33,503 cells and 259,688 um2 at synthesis, 341,785 um2 routed, a 731.68 um square; top 17,035 cells of its own, die 3136.72 x 2509.38 um
+     - the commit that adds this row
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit f113b08, the last commit that changes
-``rtl/``. Runs R06 to R18 and both release runs were made on it. Later RTL changes need a reason
-from a report, a review or a failing test.
+The RTL was frozen at commit f113b08 for runs R06 to R20 and both releases.
+Run R21 changed it to mend eight defects that tests at the ports showed
+(``runs/r21_defect_mends.rst``). Later RTL changes need a reason from a
+report, a review or a failing test.

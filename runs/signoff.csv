@@ -1,18 +1,21 @@
 name,figure,value
-head_raster,bench_profile_cycles,1088
-head_raster,bench_tworow_profile_cycles,2041
-head_raster,cell_area_um2,354769
-head_raster,core_area_um2,604755
-head_raster,die_area_um2,622205
+head_raster,bench_angles_profile_cycles,1026
+head_raster,bench_anglesalone_profile_cycles,1026
+head_raster,bench_emptybox_profile_cycles,1029
+head_raster,bench_profile_cycles,1026
+head_raster,bench_tworow_profile_cycles,1906
+head_raster,cell_area_um2,341785
+head_raster,core_area_um2,519235
+head_raster,die_area_um2,535356
 head_raster,excepted_endpoints,0
 head_raster,exceptions,4
-head_raster,hold_slack_ns,0.069231
+head_raster,hold_slack_ns,0.055908
 head_raster,period_ns,13.333
-head_raster,power_mw,35.4474
-head_raster,setup_slack_ns,0.418604
-head_raster,synth_cells,42734
-head_raster,timed_endpoints,22456
-head_raster,wire_length_um,1.16249e+06
+head_raster,power_mw,33.0591
+head_raster,setup_slack_ns,0.362571
+head_raster,synth_cells,33503
+head_raster,timed_endpoints,23186
+head_raster,wire_length_um,1.15985e+06
 ouzel_hmr,bench_profile_cycles,1088
 ouzel_hmr,bench_tworow_profile_cycles,2041
 ouzel_hmr,cell_area_um2,223549

@@ -16,32 +16,39 @@ partitions along the north edge, the four line-buffer SRAMs under them, the
 four bank SRAMs along the south edge and the PLL in the south-west corner
 (a larger copy is `runs/images/ouzel_hmr_final.png`).
 
-Release 1.1 (below) is the signed-off design: both levels are routed to GDS
-and sign off, and every project check passes. The top's chain now ends with a clock skew stage (run R18),
-which brought the skew over both levels from 0.989 ns to 0.671 ns against
-the 0.8 ns limit, with the latest flop at 5.339 ns against 5.5.
+Release 1.1 (below) is the last design signed off at both levels, with
+every project check passing. The top's chain ends with a clock skew stage
+(run R18), which brought the skew over both levels from 0.989 ns to
+0.671 ns against the 0.8 ns limit, with the latest flop at 5.339 ns against
+5.5.
 
-The RTL is frozen at commit f113b08. Later RTL changes need a reason from a
-report, a review or a failing test.
+## Main
 
-## Since release 1.1
+Main mends eight defects of release 1.1's RTL (frozen at f113b08) that runs
+at the ports showed: points sent after an enable in mid-profile formed
+triangles, four heads missed 1,100 cycles a profile on streams at other
+sub-column offsets, a flush never ended when one head stopped more than 8
+rows behind another and could end before its last row beats were taken, a
+beat waiting on a disabled head's port held the other heads, `PLL_LOCK` read
+0 right after an APB reset, and either domain's reset reached the other's
+flops as an asynchronous edge. Run R21 (`runs/r21_defect_mends.rst`) gives
+each cause and mend. Every defect has a test that fails on release 1.1's
+RTL: runs of the sign-off bench, and for the two reset crossings a bench of
+its own that looks inside the register unit (`make check-crossing-sim`).
+The partition now has two traversal lanes, and the crossbar joins a head's
+two cells of one word into one bank operation, so each head takes 1,026
+cycles a profile on the bench's rate cases.
 
-Main carries a new partition recipe that is not yet signed off. Run R19
-(`runs/r19_area_by_unit.rst`, `make area-report`) split release 1.1's area
-by unit and kind: `u_tri_setup` holds 43% of the partition, operators 43% and
-hold multiplexers of enable flops most of the rest of the logic. Run R20
-(`runs/r20_area_recovery.rst`) keeps the RTL and maps the logic for area
-with only the adders mapped for delay, and synthesis puts a clock gate in
-place of the multiplexers of every enable group. The partition is 32,258
-cells and 249,594 um2 at synthesis (release 1.1: 42,734 and 300,710), a
-718.08 um square, and 339,637 um2 after routing (369,003). Its tree stage
-now drives the gates from a row of pin buffers and runs without placement
-padding. The routed partition misses setup at ss by 0.749 ns (stage 3 to 4
-of `u_tri_setup`), so `make signoff` on main does not pass yet. On that
-partition the top's floorplan derives a die of 3082.32 x 2465.86 um
-(7.60 mm2, release 1.1 9.06 mm2). The top's flow on it routed, but its ECO's
-second pass stopped on congested route guides (DRT-0352), so its later
-stages, sign-off and release 2.0 are open.
+The partition keeps run R20's area recipe (logic mapped for area, adders for
+delay, clock gates from synthesis), and its setup repair now aims above zero
+at placement and after the tree. It is 33,503 cells and 259,688 um2 at
+synthesis, a 731.68 um square, and its build in R21 gives SIGNOFF PASS
+(setup +0.363 ns and hold +0.056 ns, 33.06 mW, `runs/signoff/head_raster_r21.txt`). The top on it derives a die of 3136.72 x 2509.38 um
+(7.87 mm2, release 1.1 9.06 mm2). The top's layout on the new RTL is not
+finished, so the top does not sign off on main, and no clean `make signoff`
+has been run on main yet. Runs R19 and R20 (`runs/r19_area_by_unit.rst`,
+`runs/r20_area_recovery.rst`) split release 1.1's area by unit and kind and
+set the partition's recipe.
 
 ## Release 1.1
 
@@ -85,11 +92,13 @@ is not part of this release.
 
 ## Targets and results
 
+Rows that name run R21 give main's RTL, the others release 1.1's.
+
 | target | specification | result | run, commit |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | PASS, 29 checks, both modes, every corner | R15, 9c18bb9 (R14 the same); releases 1.0 and 1.1, the same |
-| partition worst setup / hold slack, sign-off | not negative | +0.439 / +0.076 ns | R15, 9c18bb9 |
-| partition power at the workload | reported | 35.48 mW | R15, 9c18bb9 |
+| partition sign-off | SIGNOFF PASS | PASS, every check, both modes, every corner (28 checks with the record renewed) | R21; R15, 9c18bb9 and releases 1.0 and 1.1 with 29 |
+| partition worst setup / hold slack, sign-off | not negative | +0.363 / +0.056 ns (R15 +0.439 / +0.076) | R21 |
+| partition power at the workload | reported | 33.06 mW (R15 35.48) | R21 |
 | top sign-off | SIGNOFF PASS | PASS, 31 checks, with the skew stage | release 1.1 (R18e's top), 49de33c; R16 and release 1.0 before it |
 | top worst setup / hold slack, sign-off | not negative | +0.420 / +0.086 ns (R16 +0.437 / +0.069) | release 1.1, 49de33c |
 | top power at the workload | reported | 246.84 mW (clock 10.75 mW) | release 1.1, 49de33c |
@@ -105,17 +114,17 @@ is not part of this release.
 | port budgets between the levels | each half within its budget | 96 of 96 group rows within | R18e, df4264e; release 1.1, the same |
 | top global route | overflow mended by detailed routing (limit 100 after repair) | 114 before repair, 76 after; detailed routing and the ECO end with 0 violations | R15, 1c3cb00 |
 | scan chains | 2 in each partition, 8 core and 1 APB at the top | 2 partition chains of 2,777 and 2,778 flops and the top's 9 chains flushed on the final netlists | R15 (partition, 9c18bb9), R16 (top, 8e789b8); release 1.1, the same chains flushed |
-| workload cycles per 512-point profile | at most 1,100 | 1,088 | R12 (bench of both sign-off runs) |
-| two rows of advance per profile | rate reported | 2,041 cycles a profile | R12 |
-| bench runs | all pass | 12 of 12 (16 of 16 items, the reset runs among them) | R12, 9ae498c |
-| line and branch coverage, all runs | at least 90% | 99.2% and 98.6% (top), 99.7% and 99.0% (partition) | R07, R06 |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | R12, 9ae498c |
-| mutants caught, partition | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | R12, 22ac69a |
-| partition cells at synthesis | at most 34,000, the size limit (17,000 first estimated, 42,700 in the corrected plan) | 42,734 (release 1.1); 32,258 on main, not signed off | R03, fafae27; R20, 4574011 |
-| partition cell area at synthesis | | 300,710 um2 (release 1.1); 249,594 um2 on main | R03; R20, 4574011 |
+| cycles per 512-point profile | at most 1,100 | 1,026 on the workload and on four heads at different sub-column offsets with every point valid (release 1.1 1,088 and 1,266) | R21 (bench) |
+| two rows of advance per profile | rate reported | 1,906 cycles a profile (release 1.1 2,041) | R21 |
+| bench runs | all pass | 12 of 12 (16 of 16 items at the top), and the reset crossing bench | R21 |
+| line and branch coverage, all runs | at least 90% | 99.4% and 99.2% (top), 100% and 100% (partition) | R21 |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | R21 |
+| mutants caught, partition | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | R21 |
+| partition cells at synthesis | at most 34,000, the size limit (17,000 first estimated, 42,700 in the corrected plan) | 33,503 at two lanes (release 1.1 42,734 at one) | R21; R03, fafae27 |
+| partition cell area at synthesis | | 259,688 um2 (release 1.1 300,710) | R21; R03 |
 | partition utilization after routing, without taps and fill | | 0.587 of a 788.8 um square (each of four) | R12, 22ac69a |
-| top cells of its own | 14,300 in the corrected plan (11,000 first estimated) | 14,269 at synthesis | R04, cfeabfb |
-| outline | 1.25:1, about 2.70 x 2.16 mm in the plan | 3365.2 x 2692.2 um, set by the partitions' width | R04, R12 |
+| top cells of its own | 14,300 in the corrected plan (11,000 first estimated) | 17,035 at synthesis (release 1.1 14,269) | R21; R04, cfeabfb |
+| outline | 1.25:1, about 2.70 x 2.16 mm in the plan | 3365.2 x 2692.2 um, set by the partitions' width; 3136.72 x 2509.38 um derived on R21's partition, not yet signed off | R04, R12; R21 |
 | channels between partitions | at most 30 um | 30.00 um | R12, 9ae498c |
 | channel between the SRAM rows | about 115 um by track count | 117.30 um | R12, 9ae498c |
 | top die area, utilization of the core less macros | at most 9,060,000 um2 (goal) | 9.060 mm2, 0.054 | R12, 9ae498c |
@@ -127,16 +136,28 @@ parasitics, is the project's own check (`make check-flat-timing`).
 ### Closed and open
 
 Closed: the specification and interface specification, the reference model
-and its cases, the RTL of both levels (frozen), the PLL's views, the bench
+and its cases, the RTL of both levels with the mends of R21, the PLL's views, the bench
 with its throughput figure, coverage and mutants, the constraints of both
 modes and levels, the partition from RTL to a signed-off GDS (R15), the top
 to a signed-off GDS with its scan chains through the partitions (R16), the
 clock skew over both levels with the skew stage in the chain (R18e, 0.671 ns
 against 0.8), flat timing and every port budget (R18e), and plain hand-off
-constraints (`make handoff`, `make handoff-sdc-check`).
+constraints (`make handoff`, `make handoff-sdc-check`), all on release
+1.1's RTL; on main's RTL, the partition to a signed-off GDS (R21).
 
-Open (the records of runs R12 to R18 in `runs/` give the causes and
+Open (the records of runs R12 to R21 in `runs/` give the causes and
 attempts):
+
+* The top on main's RTL: its layout, sign-off and project checks, and one
+  clean `make signoff` of both levels (R21). Until then the floorplan
+  document and the integration notes give release 1.1's outline and figures.
+* A head that is idle when `HEAD_EN` falls holds no row at once, while beats
+  transferred at the two edges after the fall still drain, so such a beat's
+  cell can reach a row that has retired and be dropped as late (R21). The
+  interface specification allows it.
+* The reset crossings' safety after an APB reset rests on synchronizer
+  lengths (the core sees the request fall before it sees the APB reset end),
+  shown by the crossing bench and not proved (R21).
 
 * The partitions' clock pins are not all within 0.05 ns of one another:
   three lie within 0.016 ns, but `u_head2`'s comes 0.128 ns early (R18e).
@@ -152,16 +173,14 @@ attempts):
   shown on the release database; the older builds' databases are gone, so
   for them the cause is inferred).
 * The partition's final netlist is proved equal to its synthesized one
-  (`equiv`), but its match with the RTL (`rtl`) is not a full proof: 367 of
-  16,705 compare points, registers of `u_cell_traverse`, rest on 20,000
-  random cycles (release 1.0's partition sign-off). The top's `rtl` check
+  (`equiv`), but its match with the RTL (`rtl`) is not a full proof: 369 of
+  17,182 compare points, registers of `u_cell_traverse`, rest on 20,000
+  random cycles (R21; release 1.0 367 of 16,705). The top's `rtl` check
   gives no such note.
-* Release 1.1's partition is 2.5 times its first estimated size, so its
-  outline is wider than the plan's 2.70 mm (run R03). Main's recipe (run R20)
-  brings it to 32,258 cells, but that partition misses setup at ss by
-  0.749 ns after routing, and the top, sign-off and release 2.0 on it are
-  open.
-* Two top and five partition mutants survive, each explained in run R02.
+* The partition is twice its first estimated size, so the outline is wider
+  than the plan's 2.70 mm (runs R03 and R21).
+* Two top and two partition mutants survive, each explained in
+  `tb/README.rst` (R21).
 * The excepted-endpoint count can still move with the diodes on the reset
   nets (see above); the reset bounds were not given a `-to` list.
 
