@@ -199,7 +199,11 @@ partition's views, takes the top through synthesis, floorplan, power grid and
 placement with its scan chains and floorplan check, and runs the early
 sign-off on both placed levels. Each of the project's own checks has a
 self-test that feeds it a bad input and expects it to fail. From a clean
-checkout it took 38 min on this 15-core machine beside the R15 top ECO (commit 1c3cb00; 16 min 7 s alone at 75e6f95).
+checkout it took 34 min 29 s on this 15-core machine beside two top ECO runs
+(the commit that records run R21), with the mutants of the partition (268 s)
+and the top (462 s) in parallel with the flow; alone it took 16 min 7 s at
+75e6f95, before the partition's coverage and mutants and the crossing bench
+joined it.
 
 Routing, GDS and the full sign-off take about two hours and are outside CI.
 `make signoff` runs every step from a clean checkout and prints a table of
