@@ -244,6 +244,19 @@ now takes the port's net by its name, and the top is being rebuilt from the
 global route on. Its sign-off, the project checks on both levels and the
 skew aims are open.
 
+A trial of the top on the partition's views from after its tree (the same
+RTL and flow, before the port fix, whose slew list held no port) went further.
+Its ECO's first pass started at +0.192 ns setup at ss and +0.052 ns hold at
+ff and needed four antenna rounds (664 nets over the ratio, then 47, 18 and
+4). The second pass started at +0.298 ns, but its detailed route ended with
+125 violations, 115 shorts and 10 spacing, and its first antenna round
+stayed at 145 to 149 for many iterations. Every violation lies on two nets
+that run into ``u_line2``'s macro: ``net10121`` and ``net11050`` go down
+through the macro's obstruction on met2 and met3 (x about 1,775 and 1,787 um,
+y from 822 to 933 um), and ``net11050`` also shorts to VSS on met5. Pin
+access at the line-buffer SRAMs after the ECO's repairs is therefore the
+next thing to mend at the top; release 1.1's wider partitions never met it.
+
 Open points
 -----------
 
