@@ -199,11 +199,12 @@ partition's views, takes the top through synthesis, floorplan, power grid and
 placement with its scan chains and floorplan check, and runs the early
 sign-off on both placed levels. Each of the project's own checks has a
 self-test that feeds it a bad input and expects it to fail. From a clean
-checkout it took 34 min 29 s on this 15-core machine beside two top ECO runs
-(the commit that records run R21), with the mutants of the partition (268 s)
-and the top (462 s) in parallel with the flow; alone it took 16 min 7 s at
-75e6f95, before the partition's coverage and mutants and the crossing bench
-joined it.
+checkout it took 25 min 3 s alone on this 15-core machine (commit 49c4d99),
+which misses CI's aim of 20 min: the bench and coverage of both levels and
+the two simulations with their self-tests run one after another before the
+flow, and the mutants of the top and the partition (462 s and 268 s beside
+two top ECO runs) run beside it. Before the partition's coverage and mutants
+and the crossing bench joined, CI took 16 min 7 s at 75e6f95.
 
 Routing, GDS and the full sign-off take about two hours and are outside CI.
 `make signoff` runs every step from a clean checkout and prints a table of
