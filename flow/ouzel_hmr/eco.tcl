@@ -139,6 +139,7 @@ proc eco_pass {pass} {
   # that the repair saw as met.
   repair_timing -setup -setup_margin $route(eco_setup_margin) -repair_tns 100
   repair_timing -hold -hold_margin $route(hold_margin)
+  top::clear_macros "eco pass $pass timing repair"
 
   # Only new and resized cells move, and the routed cells are held.
   set held {}

@@ -77,7 +77,133 @@ proc top::repair_nets {nets label} {
   dict for {name net} $nets {
     rsz::repair_net_cmd $net [sta::distance_ui_sta $place(max_wire)] $route(slew_margin) $route(cap_margin)
   }
+  top::clear_macros $label
   flow::set_rc $design(corners)
   return [format "%s: %d nets, %d cells added, %d s" $label [dict size $nets] \
     [expr {[llength [[ord::get_db_block] getInsts]] - $cells}] [expr {[clock seconds] - $start}]]
+}
+
+# Cells inside a macro move out of it, through the side that gives the
+# shortest Manhattan wire to the other pins of their nets. The repair puts
+# its buffers on the net's Steiner tree, which crosses the SRAMs and
+# partitions; legalization then took each to the nearest row, often the
+# macro's south or north edge, with its nets still crossing the macro. The
+# SRAMs stand turned by 90 degrees, so their obstructions leave no vertical
+# layer over them: in run R21's top ECO, 124 slew repairs put 167 cells in
+# or within 10 um of a macro, and the two nets from buffers at u_line2's
+# south edge to loads beside it were routed through the macro on met2 and
+# met3 (125 shorts after the second pass). Moved through the side towards
+# its pins, a buffer leaves a straight crossing on met5. Called after any
+# repair and before legalization; returns the number of cells moved.
+proc top::clear_macros {label} {
+  global route
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set gap [dbu $route(macro_clearance)]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    lassign [flow::centre $inst] x y
+    if {[top::box_at $boxes $x $y] eq ""} {
+      continue
+    }
+    set points [top::net_points $inst]
+    set best ""
+    foreach direction {west east south north} {
+      set point [top::exit_point $boxes $x $y $direction $gap]
+      if {$point eq ""} {
+        continue
+      }
+      lassign $point px py
+      if {$px < [$core xMin] || $px > [$core xMax] || $py < [$core yMin] || $py > [$core yMax]} {
+        continue
+      }
+      set cost 0
+      foreach other $points {
+        lassign $other ox oy
+        incr cost [expr {abs($px - $ox) + abs($py - $oy)}]
+      }
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $px $py]
+      }
+    }
+    if {$best eq ""} {
+      flow::fail "$label: no way out of a macro for [$inst getName] at [um $x] [um $y]"
+    }
+    lassign $best cost px py
+    set master [$inst getMaster]
+    $inst setLocation [expr {$px - [$master getWidth] / 2}] [expr {$py - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts "$label: $moved cells moved out of macros"
+  return $moved
+}
+
+# The box that holds a point, or {}
+proc top::box_at {boxes x y} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return $box
+    }
+  }
+  return {}
+}
+
+# The first point in one direction from a point that lies in no box and
+# GAP dbu clear of the box it left, or {} after ten boxes in a row
+proc top::exit_point {boxes x y direction gap} {
+  for {set step 0} {$step < 10} {incr step} {
+    set box [top::box_at $boxes $x $y]
+    if {$box eq ""} {
+      return [list $x $y]
+    }
+    lassign $box x0 y0 x1 y1
+    switch $direction {
+      west {set x [expr {$x0 - $gap}]}
+      east {set x [expr {$x1 + $gap}]}
+      south {set y [expr {$y0 - $gap}]}
+      north {set y [expr {$y1 + $gap}]}
+    }
+  }
+  return {}
+}
+
+# Points (dbu) of the other pins on the signal nets of a cell: a macro's
+# pin at its first shape, a cell's at its centre, a port at its box centre
+proc top::net_points {inst} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst} {
+        continue
+      }
+      if {[[$other_inst getMaster] isBlock]} {
+        lassign [lindex [iterm_shapes $other_inst [[$other getMTerm] getName]] 0] layer x0 y0 x1 y1
+        lappend points [list [dbu [expr {($x0 + $x1) / 2.0}]] [dbu [expr {($y0 + $y1) / 2.0}]]]
+      } else {
+        lappend points [flow::centre $other_inst]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return $points
 }

@@ -54,6 +54,7 @@ foreach line [flow::slack_summary $design(corners)] {
 unset_case_analysis [get_ports $scan(enable)]
 repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
 repair_timing -hold -hold_margin $route(hold_margin)
+top::clear_macros "route_global timing repair"
 
 # slew repair on the nets over the limit
 # The nets are found on global-route parasitics and repaired on placement's

@@ -181,6 +181,9 @@ set route(cap_margin) 20
 # capacitance scaled by this much, since the estimate gave 0.33 to 0.43 of
 # the extracted capacitance on the long top nets.
 set route(slew_wire_scale) 3.0
+# A repair cell inside a macro moves this far (um) out of it, its centre
+# past the edge (top::clear_macros); legalization then finds its row.
+set route(macro_clearance) 5.0
 # A margin of 0.05 ns left one hold miss of 8 ps at tt.
 set route(hold_margin) 0.08
 set route(antenna_margin) 30

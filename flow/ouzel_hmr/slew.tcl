@@ -133,6 +133,7 @@ if {$step eq "hold"} {
   set cells [llength [$block getInsts]]
   global_route -start_incremental
   repair_timing -hold -hold_margin $route(hold_margin)
+  top::clear_macros "slew hold"
   puts "slew hold: [expr {[llength [$block getInsts]] - $cells}] cells added"
   top::legalize_changed $record
   set touched [top::route_changed $record {} slew_hold]
