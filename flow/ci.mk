@@ -3,12 +3,20 @@
 CI := build/ci
 SIGNOFF_JOBS ?= 4
 
-.PHONY: ci ci-model ci-bench ci-mutants ci-flow ci-scan ci-top ci-early
+.PHONY: ci ci-model ci-bench ci-mutants ci-flow ci-sims ci-scan ci-top ci-early
 
-ci: ci-model ci-bench check-xsim check-xsim-selftest check-crossing-sim check-crossing-sim-selftest
-	$(MAKE) --no-print-directory -j 4 ci-mutants ci-flow
+# The mutants, the flow and the two simulations with their self-tests run
+# side by side after the bench.
+ci: ci-model ci-bench
+	$(MAKE) --no-print-directory -j 4 ci-mutants ci-flow ci-sims
 	$(MAKE) --no-print-directory ci-early
 	@echo "ci: every step passed"
+
+ci-sims:
+	$(MAKE) --no-print-directory check-xsim
+	$(MAKE) --no-print-directory check-xsim-selftest
+	$(MAKE) --no-print-directory check-crossing-sim
+	$(MAKE) --no-print-directory check-crossing-sim-selftest
 
 # the model's self-test, its failure on a broken rule, and the committed cases
 ci-model:

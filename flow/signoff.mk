@@ -124,12 +124,14 @@ check-clock-insertion-selftest: $(SRAM_LIB)
 	@echo "clock insertion with a late sink:"; grep -E '^(injected|MISS|CLOCK)' $(SIGNOFF_CHECKS)/clock_selftest_late.log; \
 	  grep -A 1 '^latest sinks' $(SIGNOFF_CHECKS)/clock_selftest_late.log
 
-# sign-off runs of both levels
+# sign-off runs of both levels; SIGNOFF_FLAGS=--record renews the record
+# (runs/signoff.csv) from the run, after a change that moves its figures
+SIGNOFF_FLAGS ?=
 signoff-head:
-	signoff run signoff/head_raster.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/head_raster
+	signoff run signoff/head_raster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/head_raster
 
 signoff-top:
-	signoff run signoff/ouzel_hmr.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ouzel_hmr
+	signoff run signoff/ouzel_hmr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ouzel_hmr
 
 # own checks on the final databases
 check-scan-head-final:
