@@ -29,9 +29,18 @@ keep_hierarchy
 # Adders and accumulators go to a submodule of each unit, so that ABC maps
 # them for delay and the rest of the unit for area. With one area mapping
 # for all, ABC turned the prefix carries into ripple chains.
+#
+# submod names a new port n<k> after a wire with a private name, in the
+# order of the wires' addresses in memory, so two runs on the same RTL gave
+# different port orders and netlists (a clean rebuild of run R21's partition
+# had 14,707 lines of its netlist changed and failed at routing). The wires
+# at the carry cells therefore get public names first, in the module's own
+# order, and the design is sorted after the split.
 if {$synth(carry_script) ne ""} {
   setattr -set submod {"carry"} {t:$alu} {t:$macc_v2} {t:$lcu}
+  yosys rename -enumerate -pattern carry_net_% {t:$alu} {t:$macc_v2} %u {t:$lcu} %u %x {w:$*} %i
   submod
+  write_rtlil -sort /dev/null
 }
 set fine [list -noabc -booth]
 if {$synth(extra_map) ne ""} {

@@ -47,7 +47,22 @@ foreach line [flow::slack_summary $corners] {
 # antennas
 # Electrical repair above keeps a margin, since the diodes load their nets:
 # without one, five pins ended 0.08 ns over the slew limit at ss.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin $route(antenna_margin)
+#
+# Each iteration routes the nets it changed again incrementally, and that
+# route stops with GRT-0232 where the diodes leave overflow: a clean rebuild
+# of run R21's partition stopped so in its third iteration (583, 221 and 87
+# diodes). The iterations therefore run one at a time; one that stops on
+# congestion ends them, the design is routed globally again with the
+# overflow allowed, and what is left goes to the rounds after detailed
+# routing.
+for {set iteration 1} {$iteration <= 5} {incr iteration} {
+  if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $route(antenna_margin)} message]} {
+    puts "groute antenna iteration $iteration stopped: $message"
+    detailed_placement
+    global_route -congestion_report_file [flow::report_dir]/congestion_antenna.rpt -allow_congestion -verbose
+    break
+  }
+}
 flow::check_legal
 estimate_parasitics -global_routing
 flow::report_timing groute $corners 10
