@@ -14,7 +14,7 @@ logic at the east edge.
 
    north: head pins above their partitions, core_clk_out at the west end
    +----------------------------------------------------------------------+
-   |  [ P0 789 ] 30 [ P1 789 ] 30 [ P2 789 ] 30 [ P3 789 ]                 |  y 1865.9-2654.7
+   |  [ P0 734 ] 30 [ P1 734 ] 30 [ P2 734 ] 30 [ P3 734 ]                 |  y 1746.2-2480.6
    |             gap under the partitions                                  |
    |  [LB0] strip   [LB1] strip   [LB2] strip   [LB3] strip                |  y 821.9-1505.0
    |  ------------------- 117.3 um channel ------------------------------- |
@@ -30,7 +30,7 @@ abstract and the settings in ``flow/ouzel_hmr/settings.tcl``. The floorplan
 stage derives them anew on each run and writes the derivation to
 ``build/ouzel_hmr/reports/floorplan.txt``, so the top follows the partition
 when its size changes. The figures in this document are those of the run
-recorded as R04, with a partition of 788.80 um square.
+recorded as R22, with a partition of 734.40 um square.
 
 Two sizes bound the die. The rows need a height, from the core's south edge
 to the rows above the partitions. The partition row needs a width, four
@@ -47,13 +47,13 @@ south pins meet.
      - size (um)
      - die at 1.25:1 (um)
    * - rows, south to north
-     - 2365.12 high
-     - 2956.40 x 2365.12
-   * - partition row, 4 x 788.80 + 3 x 30 + 2 x (40 + 20)
-     - 3365.20 wide
-     - 3365.20 x 2692.16
+     - 2310.72 high
+     - 2888.40 x 2310.72
+   * - partition row, 4 x 734.40 + 3 x 30 + 2 x (40 + 20)
+     - 3147.60 wide
+     - 3147.60 x 2518.08
 
-The die is therefore 3365.20 um wide and 2692.16 um tall, against about
+The die is therefore 3147.60 um wide and 2518.08 um tall (7.93 mm2), against about
 2.70 x 2.16 mm in the plan for 600 um partitions. A turned SRAM is 416.54 um
 wide and 683.10 um tall.
 
@@ -61,7 +61,7 @@ SRAMs route cleanly when their top edge lies 0.8 um above a multiple of
 6.9 um, so each SRAM row is raised to the next such edge. The bank row stands
 on the core's south edge (rounded down to the site grid at 19.04 um), which
 puts its top edge at 704.60 um. The core's north and east edges end on whole
-rows and sites, at 2671.04 um and 3345.12 um, and the partitions hang from
+rows and sites, at 2496.96 um and 3127.54 um, and the partitions hang from
 the north edge.
 
 .. list-table:: Rows from south to north
@@ -83,17 +83,17 @@ the north edge.
      - 683.10
      - 1505.00
    * - gap under the partitions (at least 35 um for their south pins)
-     - 360.92
-     - 1865.92
+     - 241.24
+     - 1746.24
    * - partitions
-     - 788.80
-     - 2654.72
+     - 734.40
+     - 2480.64
    * - rows for the gates on the head stream outputs
      - 16.32
-     - 2671.04
+     - 2496.96
    * - core to die edge
      - 21.12
-     - 2692.16
+     - 2518.08
 
 The rows above the partitions hold the top's gates on ``headN_ready``, which
 the core reset forces low, and their buffers. Without them such a gate lands
@@ -124,26 +124,26 @@ hundreds of microns from its pin, since the partitions fill the north edge.
      - 416.54
      - 756.32
    * - central region, with the write columns of ``u_bank1`` and ``u_bank2``
-     - 1129.18
+     - 911.60
      - 1172.86
    * - ``u_bank2``
      - 416.54
-     - 2302.04
+     - 2084.46
    * - read column between ``u_bank2`` and ``u_bank3``
      - 60.00
-     - 2718.58
+     - 2501.00
    * - ``u_bank3``
      - 416.54
-     - 2778.58
+     - 2561.00
    * - column for ``u_bank3``'s write face
      - 30.00
-     - 3195.12
+     - 2977.54
    * - row output region
      - 120.00
-     - 3225.12
+     - 3007.54
    * - core to die edge
-     - 20.08
-     - 3345.12
+     - 20.06
+     - 3127.54
 
 Macro orientations
 ------------------
@@ -178,22 +178,22 @@ the partition keeps the size stated above.
 .. csv-table:: Macro places (lower-left corner in um)
    :header: "instance", "master", "orientation", "x", "y"
 
-   "u_head0", "head_raster", "R0", "60.00", "1865.92"
-   "u_head1", "head_raster", "R0", "878.80", "1865.92"
-   "u_head2", "head_raster", "R0", "1697.60", "1865.92"
-   "u_head3", "head_raster", "R0", "2516.40", "1865.92"
+   "u_head0", "head_raster", "R0", "60.00", "1746.24"
+   "u_head1", "head_raster", "R0", "824.40", "1746.24"
+   "u_head2", "head_raster", "R0", "1588.80", "1746.24"
+   "u_head3", "head_raster", "R0", "2353.20", "1746.24"
    "u_line0", "sky130_sram_2kbyte_1rw1r_32x512_8", "MYR90", "60.00", "821.90"
-   "u_line1", "sky130_sram_2kbyte_1rw1r_32x512_8", "MYR90", "878.80", "821.90"
-   "u_line2", "sky130_sram_2kbyte_1rw1r_32x512_8", "MYR90", "1697.60", "821.90"
-   "u_line3", "sky130_sram_2kbyte_1rw1r_32x512_8", "MYR90", "2516.40", "821.90"
+   "u_line1", "sky130_sram_2kbyte_1rw1r_32x512_8", "MYR90", "824.40", "821.90"
+   "u_line2", "sky130_sram_2kbyte_1rw1r_32x512_8", "MYR90", "1588.80", "821.90"
+   "u_line3", "sky130_sram_2kbyte_1rw1r_32x512_8", "MYR90", "2353.20", "821.90"
    "u_bank0", "sky130_sram_2kbyte_1rw1r_32x512_8", "R270", "279.78", "21.50"
    "u_bank1", "sky130_sram_2kbyte_1rw1r_32x512_8", "MYR90", "756.32", "21.50"
-   "u_bank2", "sky130_sram_2kbyte_1rw1r_32x512_8", "R270", "2302.04", "21.50"
-   "u_bank3", "sky130_sram_2kbyte_1rw1r_32x512_8", "MYR90", "2778.58", "21.50"
+   "u_bank2", "sky130_sram_2kbyte_1rw1r_32x512_8", "R270", "2084.46", "21.50"
+   "u_bank3", "sky130_sram_2kbyte_1rw1r_32x512_8", "MYR90", "2561.00", "21.50"
    "u_pll", "ouzel_pll", "R0", "44.78", "44.04"
 
-The line buffers' strips are 372.26 um wide (from the line buffer's east face
-to the partition's east edge), and 402.26 um separate neighbouring line
+The line buffers' strips are 317.86 um wide (from the line buffer's east face
+to the partition's east edge), and 347.86 um separate neighbouring line
 buffers. Between the banks of a pair stand 60 um, the least that SRAMs need
 for routing.
 

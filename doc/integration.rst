@@ -415,8 +415,9 @@ levels on it (``runs/signoff/release_1.1_one_run.txt``).
 
 Further caveats:
 
-* The partition is 2.5 times its first estimated size, and the outline is
-  3,365.2 x 2,692.2 um instead of the plan's 2.70 x 2.16 mm (run R04).
+* The partition is a 734.40 um square where the plan had 600 um, so the
+  outline is 3,147.60 x 2,518.08 um (7.93 mm2) instead of the plan's
+  2.70 x 2.16 mm (run R22).
 * SRAM timing rests on the typical view with derates (estimates), and the
   power figures of the SRAMs and the PLL are what their views state.
 * The partition's comparison of its final netlist with the RTL is not a

@@ -600,10 +600,10 @@ tracks per um (pitches 0.34 and 0.68 um), or about 3.5 usable at 80%, so the
 that must pass over ``u_bank2``, the busiest point.
 
 The sizes above are the plan's. The implemented partition comes out at
-33,503 cells and 259,688 um2 (run R21), so at 50% it is a 731.68 um square,
+33,626 cells and 260,148 um2 (run R22), so at 50% it is a 734.40 um square,
 and the partition row, not the height of the rows, sets the outline: four
-partitions, three 30 um channels and the core margins give 3,136.72 um, and
-1.25:1 gives 2,509.38 um of height (run R21; release 1.1's partition of
+partitions, three 30 um channels and the core margins give 3,147.60 um, and
+1.25:1 gives 2,518.08 um of height (run R22; release 1.1's partition of
 788.8 um gave 3,365.2 by 2,692.2 um). The extra
 height lies under the partitions. The floorplan scripts derive every place
 from the partition's abstract, so the outline follows the partition when it
