@@ -25,7 +25,8 @@
 # corner, under OUT_DIR) and writes OUTPUT_DB. STEP extract writes the
 # parasitics of INPUT_DB into skew/TAG.CORNER.spef.
 # STEP resize upsizes the driver of each net over the SDC's slew limit, for
-# diodes that a pass's antenna rounds added.
+# diodes that a pass's antenna rounds added; a driver of the largest size
+# instead gets a buffer on its net round the macro in its way.
 
 set step $::env(STEP)
 set input_db $::env(INPUT_DB)
@@ -67,6 +68,110 @@ foreach line [flow::slack_summary $design(corners)] {
   puts "skew $tag before: $line"
 }
 
+# A driver that is already the largest of its kind gets a buffer on its
+# net instead, at the middle of the shorter way round the macro that lies
+# between it and its one load. No layer crosses a turned SRAM, so such a net
+# is routed round it: in run R22, net14233 ran from a clkbuf_16 in the read
+# column between u_bank2 and u_bank3 to a buffer just west of u_bank2
+# through the 19 um south of the core, about 1.5 mm on met1 and met2, with
+# 0.81 ns of slew at ss. Returns 0 when the driver has more than one load or
+# no macro lies on the straight line to its load.
+proc detour_buffer {cell number} {
+  global route
+  set block [ord::get_db_block]
+  set inst [$block findInst $cell]
+  set net [flow::output_net $inst X]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    return 0
+  }
+  set load [lindex $loads 0]
+  lassign [flow::centre $inst] dx dy
+  lassign [flow::centre [$load getInst]] lx ly
+  set boxes {}
+  foreach macro [$block getInsts] {
+    if {[[$macro getMaster] isBlock]} {
+      set box [$macro getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set crossed ""
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    for {set k 1} {$k < 100} {incr k} {
+      set x [expr {$dx + ($lx - $dx) * $k / 100.0}]
+      set y [expr {$dy + ($ly - $dy) * $k / 100.0}]
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set crossed $box
+        break
+      }
+    }
+    if {$crossed ne ""} {
+      break
+    }
+  }
+  if {$crossed eq ""} {
+    return 0
+  }
+  lassign $crossed x0 y0 x1 y1
+  set gap [dbu $route(macro_clearance)]
+  set core [$block getCoreArea]
+  # the ways round: along a side line past the box, as three legs
+  set ways {}
+  if {abs($lx - $dx) >= abs($ly - $dy)} {
+    foreach side [list [expr {$y1 + $gap}] [expr {$y0 - $gap}]] {
+      if {$side > [$core yMin] && $side < [$core yMax]} {
+        lappend ways [list [list $dx $dy] [list $dx $side] [list $lx $side] [list $lx $ly]]
+      }
+    }
+  } else {
+    foreach side [list [expr {$x1 + $gap}] [expr {$x0 - $gap}]] {
+      if {$side > [$core xMin] && $side < [$core xMax]} {
+        lappend ways [list [list $dx $dy] [list $side $dy] [list $side $ly] [list $lx $ly]]
+      }
+    }
+  }
+  set best ""
+  foreach way $ways {
+    set length 0
+    foreach a [lrange $way 0 end-1] b [lrange $way 1 end] {
+      incr length [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    }
+    if {$best eq "" || $length < [lindex $best 0]} {
+      set best [list $length $way]
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  lassign $best length way
+  # the point half way along
+  set left [expr {$length / 2}]
+  foreach a [lrange $way 0 end-1] b [lrange $way 1 end] {
+    set leg [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    if {$left <= $leg} {
+      set fraction [expr {$leg == 0 ? 0.0 : double($left) / $leg}]
+      set x [expr {round([lindex $a 0] + ([lindex $b 0] - [lindex $a 0]) * $fraction)}]
+      set y [expr {round([lindex $a 1] + ([lindex $b 1] - [lindex $a 1]) * $fraction)}]
+      break
+    }
+    incr left [expr {-$leg}]
+  }
+  lassign [clock::clear_point [clock::keepout_boxes $route(macro_clearance)] $x $y] x y
+  set load_pin [get_pins [string map {\\ {}} [[$load getInst] getName]]/[[$load getMTerm] getName]]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_12 -net [get_nets [string map {\\ {}} [$net getName]]] \
+    -load_pins $load_pin -location [list [um $x] [um $y]] \
+    -buffer_name skew_detour_$number -net_name skew_detour_net_$number
+  puts [format "skew resize: %s drives [$net getName] round a macro, %.0f um; skew_detour_%d at %.2f %.2f" \
+    $cell [um $length] $number [um $x] [um $y]]
+  return 1
+}
+
 # resize
 if {$step eq "resize"} {
   set report [flow::report_dir]/${tag}_slew.txt
@@ -98,6 +203,7 @@ if {$step eq "resize"} {
   }
   set record [top::cell_record]
   global_route -start_incremental
+  set detours 0
   foreach cell $drivers {
     set master [get_property [get_cells $cell] ref_name]
     if {![regexp {^(.*_)(\d+)$} $master -> stem size]} {
@@ -111,7 +217,11 @@ if {$step eq "resize"} {
       }
     }
     if {$larger eq ""} {
-      flow::fail "skew resize: no larger cell than $master for $cell"
+      incr detours
+      if {![detour_buffer $cell $detours]} {
+        flow::fail "skew resize: no larger cell than $master for $cell, and no macro between it and its load"
+      }
+      continue
     }
     replace_cell $cell $larger
     puts "skew resize: $cell $master -> $larger"
