@@ -259,7 +259,17 @@ clock tree uses ideal clocks.
      - 0 (partition); top 72 before repair, 100 after
      - 0 (partition)
      - 33,503 cells and 259,688 um2 at synthesis, 341,785 um2 routed, a 731.68 um square; top 17,035 cells of its own, die 3136.72 x 2509.38 um
-     - the commit that adds this row
+     - 790c03b
+   * - R22
+     - both
+     - ``make signoff`` from an empty build folder, in two passes (57f8c3b, then f00d326 in the same folder after the skew stage's mend), with the record renewed; repair cells kept out of the macros, repeatable partition synthesis (``runs/r22_clean_signoff.rst``); both levels SIGNOFF PASS
+     - +0.306 (partition), +0.306 (top), sign-off
+     - 0
+     - +0.064 / +0.083 (partition / top at ff, sign-off)
+     - 0 (partition); top 0 before repair, 100 after
+     - 0 (both)
+     - 33,626 cells and 260,148 um2 at synthesis, 340,860 um2 routed, a 734.40 um square; top 16,847 cells of its own, 246,690 um2 routed, die 3147.60 x 2518.08 um
+     - f00d326
 
 RTL freeze
 ----------

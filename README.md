@@ -9,18 +9,21 @@ merges the four cell streams into an 8-row band of the map in four SRAM banks,
 keeps the highest height of each cell, and sends finished rows out on a 64-bit
 stream. A PLL inside the block makes the core clock from a 25 MHz reference.
 
-![Routed top level, run R18e](runs/images/ouzel_hmr_small.png)
+![Routed top level, run R22](runs/images/ouzel_hmr_r22_small.png)
 
-The picture shows the routed top of run R18e (release 1.1): the four `head_raster`
+The picture shows the routed top of run R22 (main): the four `head_raster`
 partitions along the north edge, the four line-buffer SRAMs under them, the
 four bank SRAMs along the south edge and the PLL in the south-west corner
-(a larger copy is `runs/images/ouzel_hmr_final.png`).
+(a larger copy is `runs/images/ouzel_hmr_r22_final.png`; release 1.1's is
+`runs/images/ouzel_hmr_final.png`).
 
-Release 1.1 (below) is the last design signed off at both levels, with
-every project check passing. The top's chain ends with a clock skew stage
-(run R18), which brought the skew over both levels from 0.989 ns to
-0.671 ns against the 0.8 ns limit, with the latest flop at 5.339 ns against
-5.5.
+Main (run R22) is signed off at both levels: `make signoff` rebuilt both
+from an empty build folder and both give SIGNOFF PASS with the record
+renewed. Of its project checks, the partition's scan shift on the final netlist
+passed; the others (the top's scan shift, the four-state simulation, flat
+timing, clock insertion and skew, the port budgets and the figures) were
+still running at this commit, so the rows for them below still give release
+1.1's figures. Release 1.1 (below) is the last release.
 
 ## Main
 
@@ -40,15 +43,31 @@ two cells of one word into one bank operation, so each head takes 1,026
 cycles a profile on the bench's rate cases.
 
 The partition keeps run R20's area recipe (logic mapped for area, adders for
-delay, clock gates from synthesis), and its setup repair now aims above zero
-at placement and after the tree. It is 33,503 cells and 259,688 um2 at
-synthesis, a 731.68 um square, and its build in R21 gives SIGNOFF PASS
-(setup +0.363 ns and hold +0.056 ns, 33.06 mW, `runs/signoff/head_raster_r21.txt`). The top on it derives a die of 3136.72 x 2509.38 um
-(7.87 mm2, release 1.1 9.06 mm2). The top's layout on the new RTL is not
-finished, so the top does not sign off on main, and no clean `make signoff`
-has been run on main yet. Runs R19 and R20 (`runs/r19_area_by_unit.rst`,
-`runs/r20_area_recovery.rst`) split release 1.1's area by unit and kind and
-set the partition's recipe.
+delay, clock gates from synthesis), and its setup repair aims above zero at
+placement and after the tree. Run R22 (`runs/r22_clean_signoff.rst`) built
+both levels with `make signoff SIGNOFF_FLAGS=--record` (`NUM_CORES=4`,
+`SIGNOFF_JOBS=8`) from an empty build folder. The partition is 33,626 cells
+and 260,148 um2 at synthesis, a 734.40 um square, and signs off at setup
++0.306 ns and hold +0.064 ns, 32.72 mW (`runs/signoff/head_raster_r22.txt`).
+The top on it is a die of 3147.60 x 2518.08 um (7.93 mm2, release 1.1
+9.06 mm2) and signs off at setup +0.306 ns and hold +0.083 ns, 236.51 mW
+(`runs/signoff/ouzel_hmr_r22.txt`). The verdict table of every step is
+`runs/signoff/make_signoff_r22.txt`.
+
+R22 needed three flow mends, each found by a run and each in its record:
+the top's repairs no longer leave cells inside the SRAMs, whose legalized
+buffers had pulled two nets through `u_line2` in the ECO; the partition's
+synthesis now repeats byte for byte (the `submod` split had named ports in
+memory order, and a first rebuild from empty stopped at routing); and the
+skew stage's resize step buffers a net round the macro in its way when its
+driver is already the largest. The last came during R22: its first pass
+(commit 57f8c3b, from the empty folder) stopped in the skew stage, and its
+second (f00d326, the same folder) found every earlier stage up to date by
+its stamps, since only `flow/ouzel_hmr/skew.tcl` changed between the two, and
+ran the skew stage, finish, views, both sign-offs and the project checks.
+One run from an empty folder at a single commit is therefore still open.
+Runs R19 and R20 (`runs/r19_area_by_unit.rst`, `runs/r20_area_recovery.rst`)
+split release 1.1's area by unit and kind and set the partition's recipe.
 
 ## Release 1.1
 
@@ -92,27 +111,27 @@ is not part of this release.
 
 ## Targets and results
 
-Rows that name run R21 give main's RTL, the others release 1.1's.
+Rows that name run R21 or R22 give main's RTL, the others release 1.1's.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | PASS, every check, both modes, every corner (28 checks with the record renewed) | R21; R15, 9c18bb9 and releases 1.0 and 1.1 with 29 |
-| partition worst setup / hold slack, sign-off | not negative | +0.363 / +0.056 ns (R15 +0.439 / +0.076) | R21 |
-| partition power at the workload | reported | 33.06 mW (R15 35.48) | R21 |
-| top sign-off | SIGNOFF PASS | PASS, 31 checks, with the skew stage | release 1.1 (R18e's top), 49de33c; R16 and release 1.0 before it |
-| top worst setup / hold slack, sign-off | not negative | +0.420 / +0.086 ns (R16 +0.437 / +0.069) | release 1.1, 49de33c |
-| top power at the workload | reported | 246.84 mW (clock 10.75 mW) | release 1.1, 49de33c |
-| static IR drop, sum of both levels | at most 2% | VDD 0.433%, VSS 0.403%, VDDA 0.094% at the top (each under 1.5%; release 1.1 gives the same 0.433% worst); the partition's own in the integration notes | R16, 8e789b8; release 1.1 |
-| signal slew at the top, sign-off | at most 0.75 ns | 0 pins over in both modes at ss, tt and ff (`electrical` passes; R16's worst `u_bank0.u_macro/addr0[2]`, 0.605 ns at ss) | release 1.1, 49de33c |
-| clock pin slew at tt, both levels | at most 150 ps | met at both levels (`clocks` items all pass; top 124 ps) | R15 (partition, 9c18bb9), release 1.1 (top) |
-| port-register skew at the top | at most 0.5 ns | 0.234 ns | release 1.1, 49de33c |
-| top antenna rule | no net over | 0 nets | release 1.1, 49de33c |
+| partition sign-off | SIGNOFF PASS | PASS, every check, both modes, every corner (28 checks with the record renewed) | R22, f00d326; R21 with 28; R15 and releases 1.0 and 1.1 with 29 |
+| partition worst setup / hold slack, sign-off | not negative | +0.306 / +0.064 ns (R21 +0.363 / +0.056) | R22 |
+| partition power at the workload | reported | 32.72 mW (R21 33.06, R15 35.48) | R22 |
+| top sign-off | SIGNOFF PASS | PASS, every check, both modes, every corner (30 checks with the record renewed) | R22, f00d326; release 1.1 with 31 |
+| top worst setup / hold slack, sign-off | not negative | +0.306 / +0.083 ns (release 1.1 +0.420 / +0.086) | R22 |
+| top power at the workload | reported | 236.51 mW (release 1.1 246.84) | R22 |
+| static IR drop, sum of both levels | at most 2% | VDD 0.438%, VSS 0.403%, VDDA 0.094% at the top (each under 1.5%); the partition's own in the integration notes | R22 |
+| signal slew at the top, sign-off | at most 0.75 ns | 0 pins over in both modes at ss, tt and ff (worst `u_bank0.u_macro/addr0[3]`, 0.645 ns at ss) | R22 |
+| clock pin slew at tt, both levels | at most 150 ps | met at both levels (`clocks` items all pass; top 121 ps) | R22 |
+| port-register skew at the top | at most 0.5 ns | 0.138 ns | R22 |
+| top antenna rule | no net over | 0 nets | R22 |
 | flat timing, both levels, func and shift at ss and ff | no negative slack | met in all four sessions (func ss +0.304 / +0.299 ns, ff hold +0.078 ns) | R18e, df4264e; release 1.1, the same |
 | insertion delay from `u_pll/clk_out` at ss | at most 5.5 ns (the flow aims at 5.40) | 4.668 to 5.339 ns, no sink over (R16 4.497 to 5.486) | R18e, df4264e; release 1.1, the same |
 | skew over both levels | at most 0.8 ns (the flow aims at 0.70) | 0.671 ns (R16 0.989 ns) | R18e, df4264e; release 1.1, the same |
 | `core_clk_out` against the mean of every clock sink | within 0.2 ns, the flow's aim | -0.116 ns (5.033 against 5.149 ns; R16 +0.128) | R18e, df4264e |
 | port budgets between the levels | each half within its budget | 96 of 96 group rows within | R18e, df4264e; release 1.1, the same |
-| top global route | overflow mended by detailed routing (limit 100 after repair) | 114 before repair, 76 after; detailed routing and the ECO end with 0 violations | R15, 1c3cb00 |
+| top global route | overflow mended by detailed routing (limit 100 after repair) | 0 before repair, 100 after, at the stage's limit; detailed routing and both ECO passes end with 0 violations | R22 |
 | scan chains | 2 in each partition, 8 core and 1 APB at the top | 2 partition chains of 2,777 and 2,778 flops and the top's 9 chains flushed on the final netlists | R15 (partition, 9c18bb9), R16 (top, 8e789b8); release 1.1, the same chains flushed |
 | cycles per 512-point profile | at most 1,100 | 1,026 on the workload and on four heads at different sub-column offsets with every point valid (release 1.1 1,088 and 1,266) | R21 (bench) |
 | two rows of advance per profile | rate reported | 1,906 cycles a profile (release 1.1 2,041) | R21 |
@@ -120,14 +139,14 @@ Rows that name run R21 give main's RTL, the others release 1.1's.
 | line and branch coverage, all runs | at least 90% | 99.4% and 99.2% (top), 100% and 100% (partition) | R21 |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | R21 |
 | mutants caught, partition | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | R21 |
-| partition cells at synthesis | at most 34,000, the size limit (17,000 first estimated, 42,700 in the corrected plan) | 33,503 at two lanes (release 1.1 42,734 at one) | R21; R03, fafae27 |
-| partition cell area at synthesis | | 259,688 um2 (release 1.1 300,710) | R21; R03 |
+| partition cells at synthesis | at most 34,000, the size limit (17,000 first estimated, 42,700 in the corrected plan) | 33,626 at two lanes (release 1.1 42,734 at one) | R22; R03, fafae27 |
+| partition cell area at synthesis | | 260,148 um2 (release 1.1 300,710) | R22; R03 |
 | partition utilization after routing, without taps and fill | | 0.587 of a 788.8 um square (each of four) | R12, 22ac69a |
-| top cells of its own | 14,300 in the corrected plan (11,000 first estimated) | 17,035 at synthesis (release 1.1 14,269) | R21; R04, cfeabfb |
-| outline | 1.25:1, about 2.70 x 2.16 mm in the plan | 3365.2 x 2692.2 um, set by the partitions' width; 3136.72 x 2509.38 um derived on R21's partition, not yet signed off | R04, R12; R21 |
+| top cells of its own | 14,300 in the corrected plan (11,000 first estimated) | 16,847 at synthesis by the sign-off's count (release 1.1 14,256) | R22; R04, cfeabfb |
+| outline | 1.25:1, about 2.70 x 2.16 mm in the plan | 3147.60 x 2518.08 um, set by the partitions' width (release 1.1 3365.2 x 2692.2 um) | R22; R04, R12 |
 | channels between partitions | at most 30 um | 30.00 um | R12, 9ae498c |
 | channel between the SRAM rows | about 115 um by track count | 117.30 um | R12, 9ae498c |
-| top die area, utilization of the core less macros | at most 9,060,000 um2 (goal) | 9.060 mm2, 0.054 | R12, 9ae498c |
+| top die area | at most 9,060,000 um2 (goal) | 7.926 mm2 (release 1.1 9.060) | R22 |
 
 Timing figures of the top count its own paths with the partition's timing
 view. Flat timing across both levels, with every instance's extracted
