@@ -118,15 +118,15 @@ outputs. For hold it works the other way. The specification's insertion limit
 of 5.5 ns from the PLL is meant to leave the profile-extraction block room to
 balance its own tree against ours.
 
-Measured on run R18e at ss (``make check-clock-insertion``, flat, extracted),
-which release 1.1 builds: the core clock leaves ``core_clk_out``'s buffer
-5.033 ns after ``u_pll/clk_out``, 0.080 ns after the mean of the top's own
-registers (4.953 ns) and 0.116 ns before the mean of all 25,177 register and
-SRAM clock pins of both levels (5.149 ns); the pins span 4.668 to 5.339 ns.
-The route from the buffer to the pin is not counted. So the
-profile-extraction block, whose tree starts at ``core_clk_out``, sees our
-registers' clock about 0.12 ns after the edge at our pin on average, and at
-most 0.37 ns before it or 0.31 ns after it. To balance against the 5.5 ns
+Measured on run R22 at ss (``make check-clock-insertion``, flat, extracted):
+the core clock leaves ``core_clk_out``'s buffer 4.686 ns after
+``u_pll/clk_out``, 0.102 ns after the mean of the top's own registers
+(4.584 ns) and 0.103 ns before the mean of all 26,504 register and SRAM
+clock pins of both levels (4.789 ns); the pins span 4.427 to 5.130 ns, a
+skew of 0.702 ns. The route from the buffer to the pin is not counted. So
+the profile-extraction block, whose tree starts at ``core_clk_out``, sees
+our registers' clock about 0.10 ns after the edge at our pin on average, and
+at most 0.26 ns before it or 0.44 ns after it. To balance against the 5.5 ns
 insertion, its own tree from the pin should be short: every nanosecond of
 it moves its registers that much after ours.
 
@@ -312,8 +312,8 @@ come from ``make top-port-budgets`` on run R16 (top flow 8e789b8, partition
 flow 9c18bb9). Every row is within its budget. In R15 the setup of
 ``scan_in`` into ``u_head2`` missed (10.246 ns, its top wire from
 ``scan_in[4]`` through 17 buffers); R16's slew stage rebuilt that chain
-with 6 buffers (7.601 ns). Run R18e, with the skew stage, gives all 96
-rows within as well; the table below keeps R16's figures.
+with 6 buffers (7.601 ns). Runs R18e and R22 give all 96 rows within
+as well (``make top-port-budgets``); the table below keeps R16's figures.
 The configuration inputs' hold budget is -0.15 ns since R14 (R13's top gave
 them -0.047 ns against 0.0).
 
@@ -399,19 +399,18 @@ them -0.047 ns against 0.0).
      - 4.456 / 0.452
      - 3.831 / 0.197
 
-Open at release 1.1
--------------------
+Open on main
+------------
 
-Release 1.1 builds the top with the clock skew stage of run R18e and signs
-off both levels; every project check passes (the release record in
-``runs/`` gives the figures). The skew over both levels is 0.671 ns against
-0.8 ns and the insertion delay 4.668 to 5.339 ns at ss. The partitions'
-clock pins are not quite level: ``u_head2``'s registers come 0.128 ns
-before the other three partitions', which lie within 0.016 ns of one
-another. Release 1.0 (commit 680d005) had 0.989 ns of skew, a listed miss.
-A clean checkout of the tag ``v1.1`` rebuilds the same netlists and layout
-in one ``make signoff`` run, and ``signoff run --release`` passes at both
-levels on it (``runs/signoff/release_1.1_one_run.txt``).
+Run R22 builds both levels of main's RTL and signs them off; every project
+check passes. The skew over both levels is 0.702 ns against 0.8 ns and the
+insertion delay 4.427 to 5.130 ns at ss. The partitions' clock pins are not
+quite level: the skew stage's estimate puts them at 2.830, 2.763, 2.773 and
+2.860 ns (``u_head0`` to ``u_head3``). R22's build ran in two passes at two
+commits; one run from an empty build folder at a single commit, the
+hand-off files and ``signoff run --release`` are still to be done on it.
+Release 1.1 (tag ``v1.1``) had 0.671 ns of skew and passes ``--release`` at
+both levels (``runs/signoff/release_1.1_one_run.txt``).
 
 Further caveats:
 

@@ -248,6 +248,43 @@ endpoints (release 1.1: 530).
 Project checks
 --------------
 
-In the second pass, the partition's scan shift on its final netlist passed
-(2 chains, 2,861 flops each). The top's scan shift and the other project
-checks were still running when this record was first written.
+Every step of the second pass passed, and ``make signoff`` ended with
+"SIGNOFF STEPS DONE: no step failed" (``runs/signoff/make_signoff_r22.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - time (s)
+   * - scan shift, partition's final netlist
+     - 2 chains of 2,861 flops, 512 bits each, no error
+     - 244
+   * - scan shift, top with its partitions
+     - 9 chains (8 of 3,309 flops, 2,861 of them in a partition; 1 of 71),
+       no error
+     - 1,493
+   * - four-state reset simulation
+     - no control output unknown from 11,457.2 to 16,790.6 ns
+     - 6
+   * - flat timing, func and shift at ss and ff
+     - met in all four sessions: func ss setup +0.107 ns
+       (``u_retire.out_fill[2]_reg``), hold +0.416 ns; ff hold +0.076 ns
+       (``u_head0/u_tri_setup/nx4_q[20]_reg``)
+     - 279
+   * - clock insertion and skew at ss
+     - 26,504 sinks from 4.427 to 5.130 ns (limit 5.5), skew 0.702 ns (limit
+       0.8; the flow aims at 0.70); ``core_clk_out`` 4.686 ns, -0.103 ns
+       against all sinks' mean
+     - 144
+   * - port budgets
+     - 96 of 96 rows within
+     - 135
+   * - figures
+     - partition utilization 0.651 without taps and fill; top 0.076 of the
+       core less macros
+     - 15
+
+The flat check's worst setup endpoint is the sign-off's worst at the top
+(``u_retire.out_fill[2]_reg``, +0.306 ns there); the 0.199 ns between the two
+figures was not examined.

@@ -19,11 +19,11 @@ four bank SRAMs along the south edge and the PLL in the south-west corner
 
 Main (run R22) is signed off at both levels: `make signoff` rebuilt both
 from an empty build folder and both give SIGNOFF PASS with the record
-renewed. Of its project checks, the partition's scan shift on the final netlist
-passed; the others (the top's scan shift, the four-state simulation, flat
-timing, clock insertion and skew, the port budgets and the figures) were
-still running at this commit, so the rows for them below still give release
-1.1's figures. Release 1.1 (below) is the last release.
+renewed. Every project check passes on it (scan shift of both levels, the
+four-state simulation, flat timing, clock insertion and skew, the port
+budgets and the figures), and `make signoff` ends with "SIGNOFF STEPS DONE:
+no step failed". The skew over both levels is 0.702 ns against the 0.8 ns
+limit, with the latest flop at 5.130 ns against 5.5. Release 1.1 (below) is the last release.
 
 ## Main
 
@@ -126,22 +126,22 @@ Rows that name run R21 or R22 give main's RTL, the others release 1.1's.
 | clock pin slew at tt, both levels | at most 150 ps | met at both levels (`clocks` items all pass; top 121 ps) | R22 |
 | port-register skew at the top | at most 0.5 ns | 0.138 ns | R22 |
 | top antenna rule | no net over | 0 nets | R22 |
-| flat timing, both levels, func and shift at ss and ff | no negative slack | met in all four sessions (func ss +0.304 / +0.299 ns, ff hold +0.078 ns) | R18e, df4264e; release 1.1, the same |
-| insertion delay from `u_pll/clk_out` at ss | at most 5.5 ns (the flow aims at 5.40) | 4.668 to 5.339 ns, no sink over (R16 4.497 to 5.486) | R18e, df4264e; release 1.1, the same |
-| skew over both levels | at most 0.8 ns (the flow aims at 0.70) | 0.671 ns (R16 0.989 ns) | R18e, df4264e; release 1.1, the same |
-| `core_clk_out` against the mean of every clock sink | within 0.2 ns, the flow's aim | -0.116 ns (5.033 against 5.149 ns; R16 +0.128) | R18e, df4264e |
-| port budgets between the levels | each half within its budget | 96 of 96 group rows within | R18e, df4264e; release 1.1, the same |
+| flat timing, both levels, func and shift at ss and ff | no negative slack | met in all four sessions (func ss setup +0.107 ns at `u_retire.out_fill[2]_reg`, ff hold +0.076 ns; release 1.1 +0.304 / +0.078) | R22 |
+| insertion delay from `u_pll/clk_out` at ss | at most 5.5 ns (the flow aims at 5.40) | 4.427 to 5.130 ns over 26,504 sinks, none over (release 1.1 4.668 to 5.339) | R22 |
+| skew over both levels | at most 0.8 ns (the flow aims at 0.70) | 0.702 ns, 2 ps over the flow's aim (release 1.1 0.671 ns) | R22 |
+| `core_clk_out` against the mean of every clock sink | within 0.2 ns, the flow's aim | -0.103 ns (4.686 against 4.789 ns; release 1.1 -0.116) | R22 |
+| port budgets between the levels | each half within its budget | 96 of 96 group rows within | R22 |
 | top global route | overflow mended by detailed routing (limit 100 after repair) | 0 before repair, 100 after, at the stage's limit; detailed routing and both ECO passes end with 0 violations | R22 |
-| scan chains | 2 in each partition, 8 core and 1 APB at the top | 2 partition chains of 2,777 and 2,778 flops and the top's 9 chains flushed on the final netlists | R15 (partition, 9c18bb9), R16 (top, 8e789b8); release 1.1, the same chains flushed |
-| cycles per 512-point profile | at most 1,100 | 1,026 on the workload and on four heads at different sub-column offsets with every point valid (release 1.1 1,088 and 1,266) | R21 (bench) |
+| scan chains | 2 in each partition, 8 core and 1 APB at the top | 2 partition chains of 2,861 flops each and the top's 9 chains (8 of 3,309 flops through the partitions, 1 of 71) flushed on the final netlists | R22 |
+| cycles per 512-point profile | at most 1,100 | 1,026 on the workload and on four heads at different sub-column offsets with every point valid (release 1.1 1,088 and 1,266) | R21, R22 (bench) |
 | two rows of advance per profile | rate reported | 1,906 cycles a profile (release 1.1 2,041) | R21 |
-| bench runs | all pass | 12 of 12 (16 of 16 items at the top), and the reset crossing bench | R21 |
-| line and branch coverage, all runs | at least 90% | 99.4% and 99.2% (top), 100% and 100% (partition) | R21 |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | R21 |
-| mutants caught, partition | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | R21 |
+| bench runs | all pass | 12 of 12 (16 of 16 items at the top, 15 at the partition), and the reset crossing bench | R22; R21 |
+| line and branch coverage, all runs | at least 90% | 99.4% and 99.2% (top), 100% and 100% (partition) | R22 |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | R22 |
+| mutants caught, partition | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | R22 |
 | partition cells at synthesis | at most 34,000, the size limit (17,000 first estimated, 42,700 in the corrected plan) | 33,626 at two lanes (release 1.1 42,734 at one) | R22; R03, fafae27 |
 | partition cell area at synthesis | | 260,148 um2 (release 1.1 300,710) | R22; R03 |
-| partition utilization after routing, without taps and fill | | 0.587 of a 788.8 um square (each of four) | R12, 22ac69a |
+| partition utilization after routing, without taps and fill | | 0.651 of a 734.40 um square (each of four; release 1.1 0.587 of 788.8 um) | R22; R12 |
 | top cells of its own | 14,300 in the corrected plan (11,000 first estimated) | 16,847 at synthesis by the sign-off's count (release 1.1 14,256) | R22; R04, cfeabfb |
 | outline | 1.25:1, about 2.70 x 2.16 mm in the plan | 3147.60 x 2518.08 um, set by the partitions' width (release 1.1 3365.2 x 2692.2 um) | R22; R04, R12 |
 | channels between partitions | at most 30 um | 30.00 um | R12, 9ae498c |
@@ -162,14 +162,34 @@ to a signed-off GDS with its scan chains through the partitions (R16), the
 clock skew over both levels with the skew stage in the chain (R18e, 0.671 ns
 against 0.8), flat timing and every port budget (R18e), and plain hand-off
 constraints (`make handoff`, `make handoff-sdc-check`), all on release
-1.1's RTL; on main's RTL, the partition to a signed-off GDS (R21).
+1.1's RTL; on main's RTL, both levels to signed-off GDS from an empty build
+folder with every project check passing (R22).
 
-Open (the records of runs R12 to R21 in `runs/` give the causes and
+Open (the records of runs R12 to R22 in `runs/` give the causes and
 attempts):
 
-* The top on main's RTL: its layout, sign-off and project checks, and one
-  clean `make signoff` of both levels (R21). Until then the floorplan
-  document and the integration notes give release 1.1's outline and figures.
+* One `make signoff` from an empty build folder at a single commit: R22
+  ran in two passes (57f8c3b, then f00d326 in the same folder, whose stamps
+  found every stage before the top's skew stage up to date). Synthesis was
+  shown to repeat byte for byte, and the skew stage gave the same result
+  by hand and in the second pass; the other stages were not run twice.
+* `make handoff`, `make handoff-sdc-check` and `signoff run --release` were
+  not run on R22's build.
+* The repair's rule for cells inside a macro (`top::clear_macros`) moves
+  them through the side nearest their pins, which can leave a macro
+  crossing with one driver: it left `net14233` at 0.81 ns of slew, mended by
+  the skew stage's step that buffers a net half way round the macro (R22).
+  A rule that counts the way round would serve the ECO and slew stages
+  better. The top's global route after repair ended at an overflow of 100,
+  the stage's limit.
+* The partition's way out of a global-route antenna iteration that stops on
+  congestion has not been exercised (R22's netlist did not stop).
+* `duplicates` lists `top::box_at` (`flow/ouzel_hmr/repair.tcl`) as a copy
+  of `clock::blocked` (`flow/ouzel_hmr/clock.tcl`), and R21's crossing bench
+  and script as repeating the sign-off bench and `scripts/xsim.sh`; none is
+  merged, since each is an input of what R22 signed off.
+* The wider rate sweep of R21 came from a scratch bench and is not
+  repeatable from the repository.
 * A head that is idle when `HEAD_EN` falls holds no row at once, while beats
   transferred at the two edges after the fall still drain, so such a beat's
   cell can reach a row that has retired and be dropped as late (R21). The
@@ -179,10 +199,11 @@ attempts):
   shown by the crossing bench and not proved (R21).
 
 * The partitions' clock pins are not all within 0.05 ns of one another:
-  three lie within 0.016 ns, but `u_head2`'s comes 0.128 ns early (R18e).
-  Its chain lost its only level cell, and no delay cell adds less than
-  about 0.2 ns at ss. The latest chain (`u_head3`) has no level cell, and
-  the stage does not make a chain faster by its drivers, layers or route.
+  the skew stage's last estimate puts them at 2.830, 2.763, 2.773 and
+  2.860 ns (`u_head0` to `u_head3`, R22), a spread of 0.097 ns. The latest
+  chains (`u_head2`, `u_head3`) have no level cell, no delay cell adds less
+  than about 0.2 ns at ss, and the stage does not make a chain faster by
+  its drivers, layers or route.
 * The `record` check failed in R15 on the count of excepted endpoints (530
   against 552; R13 538), which moved from build to build; it was renewed
   after R15 and passed unchanged in R16. The count includes every antenna
@@ -194,14 +215,15 @@ attempts):
 * The partition's final netlist is proved equal to its synthesized one
   (`equiv`), but its match with the RTL (`rtl`) is not a full proof: 369 of
   17,182 compare points, registers of `u_cell_traverse`, rest on 20,000
-  random cycles (R21; release 1.0 367 of 16,705). The top's `rtl` check
+  random cycles (R22, as R21; release 1.0 367 of 16,705). The top's `rtl` check
   gives no such note.
 * The partition is twice its first estimated size, so the outline is wider
-  than the plan's 2.70 mm (runs R03 and R21).
+  than the plan's 2.70 mm (runs R03 and R22).
 * Two top and two partition mutants survive, each explained in
-  `tb/README.rst` (R21).
+  `tb/README.rst` (R21; the same four in R22).
 * The excepted-endpoint count can still move with the diodes on the reset
-  nets (see above); the reset bounds were not given a `-to` list.
+  nets (see above; 548 in R22's renewed record); the reset bounds were not
+  given a `-to` list.
 
 ## Building and testing
 
@@ -217,15 +239,18 @@ grid and placement with its floorplan, flow and scan shift checks, writes the
 partition's views, takes the top through synthesis, floorplan, power grid and
 placement with its scan chains and floorplan check, and runs the early
 sign-off on both placed levels. Each of the project's own checks has a
-self-test that feeds it a bad input and expects it to fail. From a clean
-checkout it took 25 min 3 s alone on this 15-core machine (commit 49c4d99),
-which misses CI's aim of 20 min: the bench and coverage of both levels and
-the two simulations with their self-tests run one after another before the
-flow, and the mutants of the top and the partition (462 s and 268 s beside
-two top ECO runs) run beside it. Before the partition's coverage and mutants
-and the crossing bench joined, CI took 16 min 7 s at 75e6f95.
+self-test that feeds it a bad input and expects it to fail. The two
+simulations with their self-tests now run beside the mutants and the flow,
+after the bench and coverage of both levels. From a clean clone it took
+31 min 18 s at 57f8c3b and 29 min 20 s at f00d326 on this 15-core machine,
+each beside other runs (a top ECO and the partition's routing, then R22's
+skew stage and sign-off); it has not been timed alone since the change, so
+whether it meets CI's aim of 20 min is not known (25 min 3 s alone at
+49c4d99 before it, a miss). Before the partition's coverage and mutants and
+the crossing bench joined, CI took 16 min 7 s at 75e6f95.
 
-Routing, GDS and the full sign-off take about two hours and are outside CI.
+Routing, GDS and the full sign-off are outside CI; R22's build of both
+levels took about 5 h 10 min in its two passes on this machine.
 `make signoff` runs every step from a clean checkout and prints a table of
 verdicts: both levels to GDS, the views, `signoff run` on each level, then the
 own checks (scan shift on both final netlists, the four-state simulation,
