@@ -242,12 +242,14 @@ sign-off on both placed levels. Each of the project's own checks has a
 self-test that feeds it a bad input and expects it to fail. The two
 simulations with their self-tests now run beside the mutants and the flow,
 after the bench and coverage of both levels. From a clean clone it took
-31 min 18 s at 57f8c3b and 29 min 20 s at f00d326 on this 15-core machine,
-each beside other runs (a top ECO and the partition's routing, then R22's
-skew stage and sign-off); it has not been timed alone since the change, so
-whether it meets CI's aim of 20 min is not known (25 min 3 s alone at
-49c4d99 before it, a miss). Before the partition's coverage and mutants and
-the crossing bench joined, CI took 16 min 7 s at 75e6f95.
+30 min 14 s alone on this 15-core machine at 54b8a70, which misses CI's aim
+of 20 min (25 min 3 s at 49c4d99 before the change; 31 min 18 s at 57f8c3b
+and 29 min 20 s at f00d326 beside other runs). The flow is the long chain:
+the partition through placement and its views, then the top through
+placement (its placement alone took 723 s in R22), then the early
+sign-off of both levels, one after another. Before the
+partition's coverage and mutants and the crossing bench joined, CI took
+16 min 7 s at 75e6f95.
 
 Routing, GDS and the full sign-off are outside CI; R22's build of both
 levels took about 5 h 10 min in its two passes on this machine.
