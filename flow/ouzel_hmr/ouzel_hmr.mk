@@ -52,7 +52,7 @@ TOP_PLACE_INPUTS := $(TOP)/stamps/pdn $(TOP_FLOW)/place.tcl $(TOP_SETTINGS) $(TO
 TOP_GROUTE_INPUTS := $(TOP)/stamps/place $(TOP_FLOW)/groute.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_SDC)
 TOP_CTS_INPUTS := $(TOP)/stamps/place $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock.tcl flow/lib/clock.tcl $(TOP_SETTINGS) \
 	$(TOP_LIB) $(TOP_SDC)
-TOP_ROUTE_GLOBAL_INPUTS := $(TOP)/stamps/cts $(TOP_FLOW)/route_global.tcl $(TOP_FLOW)/repair.tcl flow/lib/clock.tcl $(TOP_SETTINGS) \
+TOP_ROUTE_GLOBAL_INPUTS := $(TOP)/stamps/cts $(TOP_FLOW)/route_global.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/repair.tcl flow/lib/clock.tcl $(TOP_SETTINGS) \
 	$(TOP_LIB) $(TOP_SDC)
 TOP_ROUTE_INPUTS := $(TOP)/stamps/route_global $(TOP_FLOW)/route.tcl $(TOP_SETTINGS) $(TOP_LIB) $(TOP_SDC)
 PLL_GDS ?= ip/ouzel_pll/ouzel_pll.gds

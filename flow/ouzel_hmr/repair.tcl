@@ -113,7 +113,7 @@ proc top::clear_macros {label} {
       continue
     }
     lassign [flow::centre $inst] x y
-    if {[top::box_at $boxes $x $y] eq ""} {
+    if {[clock::blocked $boxes $x $y] eq ""} {
       continue
     }
     set points [top::net_points $inst]
@@ -149,22 +149,11 @@ proc top::clear_macros {label} {
   return $moved
 }
 
-# The box that holds a point, or {}
-proc top::box_at {boxes x y} {
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      return $box
-    }
-  }
-  return {}
-}
-
 # The first point in one direction from a point that lies in no box and
 # GAP dbu clear of the box it left, or {} after ten boxes in a row
 proc top::exit_point {boxes x y direction gap} {
   for {set step 0} {$step < 10} {incr step} {
-    set box [top::box_at $boxes $x $y]
+    set box [clock::blocked $boxes $x $y]
     if {$box eq ""} {
       return [list $x $y]
     }

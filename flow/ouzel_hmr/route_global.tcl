@@ -4,6 +4,7 @@ set input_db 5_cts.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/../lib/clock.tcl
+source $flow_dir/clock.tcl
 source $flow_dir/repair.tcl
 set_propagated_clock [all_clocks]
 set_placement_padding -global -left $place(pad_sites) -right $place(pad_sites)
