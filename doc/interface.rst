@@ -561,10 +561,14 @@ Each domain sees the other's reset at edges of its own clock only. The APB
 domain takes the core reset through two stages after the reset has been
 caught, so ``CORE_RESET`` reads 1 in every ``APB_STATUS`` read whose first
 cycle starts at or after the third rising edge of ``apb_pclk`` after ``rst_n``
-falls. A loss of lock asserts the core reset two or three ``ref_clk`` edges
-after ``lock`` falls, and the same count then applies. ``CORE_RESET`` reads 0
-again in every read whose first cycle starts at or after the fifth rising edge
-of ``apb_pclk`` after the core reset synchronizer releases.
+falls and before the core reset synchronizer releases. A loss of lock asserts
+the core reset two or three ``ref_clk`` edges after ``lock`` falls, and the
+same count then applies. ``CORE_RESET`` reads 0 again in every read whose
+first cycle starts at or after the fifth rising edge of ``apb_pclk`` after the
+core reset synchronizer releases. The lock synchronizer runs on ``ref_clk``
+and restarts with ``rst_n``, so the core reset synchronizer releases at the
+second ``core_clk`` edge after the second ``ref_clk`` edge after ``rst_n``
+rises.
 
 An APB access to a core register that starts while ``CORE_RESET`` reads 1
 ends in its first access cycle with ``pslverr`` high and read data 0. One that

@@ -355,7 +355,10 @@ At ``k`` rows per profile the joined demand is ``1,280 k``, so the banks keep
 up to ``k = 4,400 / 1,280 = 3.4`` rows per profile, or ``4,104 / 1,280 = 3.2``
 if the heads run at their own maximum of one profile per 1,026 cycles.
 Traversal sets the limit before that, at one cycle per box row (Partition
-throughput). The strip rule accepts steps of up to 4 rows, and larger steps
+throughput). This holds while the heads' points lie at different sub-column
+offsets. Heads whose points lie in the same columns write one bank at a time,
+and at two rows a profile they take about 3,450 cycles a profile against
+traversal's 2,045. The strip rule accepts steps of up to 4 rows, and larger steps
 are served at a lower profile rate, with ``in_ready`` low while the partitions
 wait.
 
