@@ -27,11 +27,11 @@ and writes ``LEVEL_MODE_CORNER.sdc`` with the reference pins named by
 ``get_pins``, the corner's derate values and propagated clocks. The first line
 of each file names the constraint file and database it came from. The pin
 nearest the mean is not the same at ss and ff, so every file must be read with
-the SPEF of its own corner. The hand-off SPEF comes from the flow's extraction,
-while sign-off extracts again with its own via resistances, so slacks from the
-hand-off files can differ from the sign-off figures by a few picoseconds.
-``make handoff-sdc-check`` reads every file in a plain OpenSTA session without
-the sign-off tool and compares its worst slacks with the sign-off figures.
+the SPEF of its own corner. The hand-off SPEF is the sign-off run's own
+extraction of each level, and ``make handoff`` therefore follows the sign-off
+runs. ``make handoff-sdc-check`` reads every file in a plain OpenSTA session
+without the sign-off tool and holds its worst slacks to the sign-off figures
+within 1 ps.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -64,7 +64,7 @@ the sign-off tool and compares its worst slacks with the sign-off figures.
    * - SPEF
      - yes
      - yes
-     - extracted from the routed layout
+     - the sign-off run's extraction of the routed layout, at ss and ff
    * - SDC
      - yes
      - yes

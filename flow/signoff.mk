@@ -30,6 +30,10 @@ HEAD_HANDOFF_NETLIST := $(HEAD)/handoff_head_raster.v
 HEAD_LVS_NETLIST := $(HEAD)/handoff_head_raster_lvs.v
 TOP_HANDOFF_NETLIST := $(TOP)/handoff_ouzel_hmr.v
 TOP_LVS_NETLIST := $(TOP)/handoff_ouzel_hmr_lvs.v
+# hand-off parasitics: the sign-off run's own extraction of each level,
+# so that the hand-off times with the parasitics that were signed off
+HEAD_SIGNOFF_SPEF := $(SIGNOFF_OUT)/head_raster/parasitics/CORNER.spef
+TOP_SIGNOFF_SPEF := $(SIGNOFF_OUT)/ouzel_hmr/parasitics/CORNER.spef
 # plain hand-off constraints, one per mode and sign-off corner
 HANDOFF_SDC_CORNERS := $(SIGNOFF_CORNERS)
 HEAD_HANDOFF_SDC := $(HEAD)/handoff_head_raster_MODE_CORNER.sdc
@@ -203,7 +207,7 @@ HANDOFF_FILES := \
 HANDOFF_SOURCES := \
 	$(foreach level,HEAD TOP,$($(level)_FINAL_GDS) $($(level)_ABSTRACT) $($(level)_HANDOFF_NETLIST) $($(level)_LVS_NETLIST) \
 	  $(foreach corner,$(VIEW_CORNERS),$(subst CORNER,$(corner),$($(level)_LIBERTY))) \
-	  $(foreach corner,$(SIGNOFF_CORNERS),$(subst CORNER,$(corner),$($(level)_FINAL_SPEF))) \
+	  $(foreach corner,$(SIGNOFF_CORNERS),$(subst CORNER,$(corner),$($(level)_SIGNOFF_SPEF))) \
 	  $(foreach mode,$(SIGNOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(subst CORNER,$(corner),$(subst MODE,$(mode),$($(level)_HANDOFF_SDC)))))) \
 	$(PLL_VIEWS)
 
@@ -225,8 +229,8 @@ handoff-sdc: $(SRAM_LIB)
 	@for job in $(foreach level,HEAD TOP,$(foreach mode,$(SIGNOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(level):$(mode):$(corner)))); do \
 	  IFS=: read -r level mode corner <<< "$$job"; \
 	  case $$level in \
-	    HEAD) db=$(HEAD_FINAL_ODB); spef=$(HEAD_FINAL_SPEF); sdc=$(HEAD_MODE_SDC); out=$(HEAD_HANDOFF_SDC); libs=""; logs=$(HEAD)/logs ;; \
-	    TOP) db=$(TOP_FINAL_ODB); spef=$(TOP_FINAL_SPEF); sdc=$(TOP_MODE_SDC); out=$(TOP_HANDOFF_SDC); \
+	    HEAD) db=$(HEAD_FINAL_ODB); spef=$(HEAD_SIGNOFF_SPEF); sdc=$(HEAD_MODE_SDC); out=$(HEAD_HANDOFF_SDC); libs=""; logs=$(HEAD)/logs ;; \
+	    TOP) db=$(TOP_FINAL_ODB); spef=$(TOP_SIGNOFF_SPEF); sdc=$(TOP_MODE_SDC); out=$(TOP_HANDOFF_SDC); \
 	      libs="$(SRAM_LIB) $(PLL_LIB) $(PARTITION_LIB)"; logs=$(TOP)/logs ;; \
 	  esac; \
 	  case $$corner in ss_*) role=slow ;; ff_*) role=fast ;; *) role=typical ;; esac; \
@@ -251,7 +255,7 @@ handoff-sdc-selftest:
 	@sed 's/^# core clock$$/# core clock, see \/opt\/signoff\/sdc.tcl/' $(subst MODE,func,$(HEAD_MODE_SDC)) \
 	  > $(HANDOFF_SDC_SELFTEST)/comment.sdc
 	@for bad in spef unrewritten comment; do \
-	  spef=$(subst CORNER,ss_100C_1v60,$(HEAD_FINAL_SPEF)); sdc=$(HANDOFF_SDC_SELFTEST)/$$bad.sdc; \
+	  spef=$(subst CORNER,ss_100C_1v60,$(HEAD_SIGNOFF_SPEF)); sdc=$(HANDOFF_SDC_SELFTEST)/$$bad.sdc; \
 	  case $$bad in \
 	    spef) spef=$(HANDOFF_SDC_SELFTEST)/missing.spef; sdc=$(subst MODE,func,$(HEAD_MODE_SDC)); expected="missing input .*missing.spef" ;; \
 	    unrewritten) expected="unrewritten.sdc:[0-9]*: cannot rewrite 'set late \[mean_clock_arrival core_clk\]'" ;; \
@@ -292,15 +296,14 @@ handoff: handoff-netlists handoff-sdc
 # Each hand-off SDC is read with the hand-off netlist, Liberty and parasitics
 # by the stock OpenSTA, with an empty environment, in a scratch folder and
 # with /opt/signoff covered, and its worst slacks are held to the sign-off
-# figures. The sign-off run extracts its own parasitics with its own via
-# resistances, which the flow's extraction in the hand-off does not set. On
-# release 1.0 that alone moved the worst slacks by up to 8.2 ps, while the
-# project's constraints in OpenROAD on the hand-off parasitics gave the same
-# slacks as the plain files, so the tolerance is 10 ps. A reference pin left
-# out moves the port paths by the insertion delay, and a wrong SRAM derate
-# moves the SRAM paths by nanoseconds.
+# figures. The hand-off parasitics are the sign-off run's own extraction, so
+# the same timer on the same inputs leaves only rounding: the tolerance is
+# 1 ps. A reference pin left out moves the port paths by the insertion delay,
+# and a wrong SRAM derate moves the SRAM paths by nanoseconds. The flow's own
+# extraction, which sets no via resistances, moved the top's worst slacks by
+# up to 14.6 ps.
 HANDOFF_SDC_CHECK := $(SIGNOFF_CHECKS)/handoff_sdc
-HANDOFF_SDC_TOLERANCE_PS ?= 10
+HANDOFF_SDC_TOLERANCE_PS ?= 1
 HANDOFF_SDC_CHECK_ENV := --handoff $(HANDOFF) --signoff $(SIGNOFF_OUT) --sram-lib $(SRAM_LIB) --pdk-root $(PDK_ROOT) \
 	--tolerance-ps $(HANDOFF_SDC_TOLERANCE_PS)
 handoff-sdc-check: $(SRAM_LIB)

@@ -173,8 +173,12 @@ attempts):
   found every stage before the top's skew stage up to date). Synthesis was
   shown to repeat byte for byte, and the skew stage gave the same result
   by hand and in the second pass; the other stages were not run twice.
-* `make handoff`, `make handoff-sdc-check` and `signoff run --release` were
-  not run on R22's build.
+* `signoff run --release` was not run on R22's build. `make handoff` and
+  `make handoff-sdc-check` were: with the hand-off SPEF from the flow's own
+  extraction the top's worst slacks moved by up to 14.6 ps, over the 10 ps
+  then allowed; the hand-off now carries the sign-off runs' extraction, and
+  every one of the 8 sessions matches the sign-off figures to 0.1 ps
+  (`runs/signoff/handoff_sdc_r22.txt`).
 * The repair's rule for cells inside a macro (`top::clear_macros`) moves
   them through the side nearest their pins, which can leave a macro
   crossing with one driver: it left `net14233` at 0.81 ns of slew, mended by
@@ -266,8 +270,8 @@ A step whose miss is listed in `signoff/pending` under its own key counts as ope
 | `make top-finish`, `make top-abstract` | top to GDS on the partition's views, and its own views |
 | `make top-slew` | slew, antenna and hold repair of the routed top before finish (R16) |
 | `make signoff` | every level rebuilt and signed off, then the own checks |
-| `make handoff` | GDS, LEF, Liberty, logical and physical netlists, SPEF and plain SDC (one per mode and sign-off corner, reference pins and SRAM derate written out) of both levels and the PLL views with their generator in `build/handoff` |
-| `make handoff-sdc-check` | reads each hand-off SDC with the hand-off netlist, Liberty and SPEF in a stock OpenSTA session without the sign-off tool, and holds its worst slacks to the sign-off figures within 10 ps |
+| `make handoff` | GDS, LEF, Liberty, logical and physical netlists, SPEF and plain SDC (one per mode and sign-off corner, reference pins and SRAM derate written out) of both levels and the PLL views with their generator in `build/handoff`; its SPEF is the sign-off runs' extraction, so it follows them |
+| `make handoff-sdc-check` | reads each hand-off SDC with the hand-off netlist, Liberty and SPEF in a stock OpenSTA session without the sign-off tool, and holds its worst slacks to the sign-off figures within 1 ps |
 | `make handoff-sdc-selftest`, `make handoff-sdc-check-selftest` | the SDC writer and the check on bad inputs (after `make handoff`) |
 | `scripts/worst_paths.sh LEVEL` | the worst setup path at ss and hold path at ff of each mode, from a level's sign-off reports |
 | `make check-flat-timing` | both levels flat, extracted, every mode at ss and ff |
