@@ -243,17 +243,20 @@ grid and placement with its floorplan, flow and scan shift checks, writes the
 partition's views, takes the top through synthesis, floorplan, power grid and
 placement with its scan chains and floorplan check, and runs the early
 sign-off on both placed levels. Each of the project's own checks has a
-self-test that feeds it a bad input and expects it to fail. The two
-simulations with their self-tests now run beside the mutants and the flow,
-after the bench and coverage of both levels. From a clean clone it took
-30 min 14 s alone on this 15-core machine at 54b8a70, which misses CI's aim
-of 20 min (25 min 3 s at 49c4d99 before the change; 31 min 18 s at 57f8c3b
-and 29 min 20 s at f00d326 beside other runs). The flow is the long chain:
-the partition through placement and its views, then the top through
-placement (its placement alone took 723 s in R22), then the early
-sign-off of both levels, one after another. Before the
-partition's coverage and mutants and the crossing bench joined, CI took
-16 min 7 s at 75e6f95.
+self-test that feeds it a bad input and expects it to fail. The bench
+and coverage of both levels run side by side; the mutants, the flow and the
+two simulations with their self-tests run side by side after them; the
+partition's early sign-off runs beside the top's flow, and the top's after
+its placement. From a clean clone it took 26 min 57 s at 6d2c3c9 beside run
+R23 on this 15-core machine (27 min 52 s at 94fcb0c, before the bench and
+early sign-offs ran side by side, beside R23 too; 30 min 14 s alone at
+54b8a70), which misses CI's aim of 20 min. The flow is the long chain: the
+partition through placement and its views, then the top through placement
+(829 s in both of those CI runs; a trial of that stage at 8 threads beside
+R23 took 767 s, and R22's at 4 threads 723 s, so more threads do not
+shorten it), then the top's early sign-off.
+Before the partition's coverage and mutants and the crossing bench joined,
+CI took 16 min 7 s at 75e6f95.
 
 Routing, GDS and the full sign-off are outside CI; R22's build of both
 levels took about 5 h 10 min in its two passes on this machine.
