@@ -54,7 +54,11 @@ within 1 ps.
      - yes
      - yes
      - at ss, tt and ff, each written in a session with only its corner
-       loaded, with SRAM arcs derated from the typical view (estimates)
+       loaded, with SRAM arcs derated from the typical view (estimates);
+       the top's view times the APB ports, and ``rst_n`` against
+       ``ref_clk``, and gives the head and row ports no arcs, since the PLL
+       makes their clock inside the block: time those with the port budgets
+       below, or flat with the netlists, SPEF and SDC of both levels
    * - netlist
      - yes
      - yes

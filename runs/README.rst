@@ -270,6 +270,16 @@ clock tree uses ideal clocks.
      - 0 (both)
      - 33,626 cells and 260,148 um2 at synthesis, 340,860 um2 routed, a 734.40 um square; top 16,847 cells of its own, 246,690 um2 routed, die 3147.60 x 2518.08 um
      - f00d326
+   * - R23
+     - both
+     - one ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder at one commit, with R22's record compared (``runs/r23_one_run.rst``); every database the same as R22's byte for byte; both levels SIGNOFF PASS (29 and 31 checks), every project check passes; hand-off and its SDC check on the build
+     - +0.306 (partition), +0.306 (top), sign-off
+     - 0
+     - +0.064 / +0.083 (partition / top at ff, sign-off)
+     - 0 (partition); top 0 before repair, 100 after
+     - 0 (both)
+     - as R22
+     - bf50824
 
 RTL freeze
 ----------

@@ -45,8 +45,9 @@ Between 57f8c3b and f00d326 only ``flow/ouzel_hmr/skew.tcl`` changed
 (and documents), and the skew stage is the first that reads it, so the
 second pass gives what one ``make signoff`` at f00d326 from an empty folder
 would give, if every stage repeats. Synthesis was shown to repeat byte for
-byte (below); the other stages were not run twice on this netlist. A second
-run from an empty folder at one commit is still to be done.
+byte (below). Run R23 (``runs/r23_one_run.rst``) then ran ``make signoff``
+once from an empty folder at one commit and gave every database of this run
+again, byte for byte.
 
 Mends
 -----

@@ -17,12 +17,16 @@ four bank SRAMs along the south edge and the PLL in the south-west corner
 (a larger copy is `runs/images/ouzel_hmr_r22_final.png`; release 1.1's is
 `runs/images/ouzel_hmr_final.png`).
 
-Main (run R22) is signed off at both levels: `make signoff` rebuilt both
-from an empty build folder and both give SIGNOFF PASS with the record
-renewed. Every project check passes on it (scan shift of both levels, the
+Main is signed off at both levels: one `make signoff SIGNOFF_FLAGS=--release`
+(run R23, commit bf50824; later commits change the hand-off, CI and
+documents, none of the inputs of a `make signoff` step) rebuilt both from an empty
+build folder, and both
+give SIGNOFF PASS with the release bars and the record of run R22 compared.
+Every project check passes on it (scan shift of both levels, the
 four-state simulation, flat timing, clock insertion and skew, the port
 budgets and the figures), and `make signoff` ends with "SIGNOFF STEPS DONE:
-no step failed". The skew over both levels is 0.702 ns against the 0.8 ns
+no step failed". R23 repeats R22 byte for byte in every database, so R22's
+figures and pictures are R23's. The skew over both levels is 0.702 ns against the 0.8 ns
 limit, with the latest flop at 5.130 ns against 5.5. Release 1.1 (below) is the last release.
 
 ## Main
@@ -60,12 +64,16 @@ buffers had pulled two nets through `u_line2` in the ECO; the partition's
 synthesis now repeats byte for byte (the `submod` split had named ports in
 memory order, and a first rebuild from empty stopped at routing); and the
 skew stage's resize step buffers a net round the macro in its way when its
-driver is already the largest. The last came during R22: its first pass
-(commit 57f8c3b, from the empty folder) stopped in the skew stage, and its
-second (f00d326, the same folder) found every earlier stage up to date by
-its stamps, since only `flow/ouzel_hmr/skew.tcl` changed between the two, and
-ran the skew stage, finish, views, both sign-offs and the project checks.
-One run from an empty folder at a single commit is therefore still open.
+driver is already the largest. The last came during R22, whose first pass
+(commit 57f8c3b, from the empty folder) stopped in the skew stage and whose
+second (f00d326, the same folder) ran the skew stage and all after it. Run
+R23 (`runs/r23_one_run.rst`) then ran `make signoff` once from an empty
+folder at bf50824, with the release bars: every stage's database of both
+levels is R22's byte for byte, the GDS files differ only in their dates, and
+both sign-offs pass with R22's record compared (the partition 29 checks, the
+top 31; `runs/signoff/head_raster_r23.txt`, `runs/signoff/ouzel_hmr_r23.txt`,
+verdict table `runs/signoff/make_signoff_r23.txt`). `make handoff` and
+`make handoff-sdc-check` ran on R23's build (`runs/signoff/handoff_r23.txt`).
 Runs R19 and R20 (`runs/r19_area_by_unit.rst`, `runs/r20_area_recovery.rst`)
 split release 1.1's area by unit and kind and set the partition's recipe.
 
@@ -112,13 +120,15 @@ is not part of this release.
 ## Targets and results
 
 Rows that name run R21 or R22 give main's RTL, the others release 1.1's.
+Run R23 repeats R22 (the same databases, every sign-off figure equal), so
+each row that names R22 holds for R23.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | PASS, every check, both modes, every corner (28 checks with the record renewed) | R22, f00d326; R21 with 28; R15 and releases 1.0 and 1.1 with 29 |
+| partition sign-off | SIGNOFF PASS | PASS, every check, both modes, every corner (29 checks with the release bars and the record compared) | R23, bf50824; R22 and R21 with 28 (record renewed); R15 and releases 1.0 and 1.1 with 29 |
 | partition worst setup / hold slack, sign-off | not negative | +0.306 / +0.064 ns (R21 +0.363 / +0.056) | R22 |
 | partition power at the workload | reported | 32.72 mW (R21 33.06, R15 35.48) | R22 |
-| top sign-off | SIGNOFF PASS | PASS, every check, both modes, every corner (30 checks with the record renewed) | R22, f00d326; release 1.1 with 31 |
+| top sign-off | SIGNOFF PASS | PASS, every check, both modes, every corner (31 checks with the release bars and the record compared) | R23, bf50824; R22 with 30 (record renewed); release 1.1 with 31 |
 | top worst setup / hold slack, sign-off | not negative | +0.306 / +0.083 ns (release 1.1 +0.420 / +0.086) | R22 |
 | top power at the workload | reported | 236.51 mW (release 1.1 246.84) | R22 |
 | static IR drop, sum of both levels | at most 2% | VDD 0.438%, VSS 0.403%, VDDA 0.094% at the top (each under 1.5%); the partition's own in the integration notes | R22 |
@@ -163,22 +173,17 @@ clock skew over both levels with the skew stage in the chain (R18e, 0.671 ns
 against 0.8), flat timing and every port budget (R18e), and plain hand-off
 constraints (`make handoff`, `make handoff-sdc-check`), all on release
 1.1's RTL; on main's RTL, both levels to signed-off GDS from an empty build
-folder with every project check passing (R22).
+folder in one `make signoff` with the release bars and every project check
+passing (R23, equal to R22), and the hand-off with its SDC check (R23).
 
 Open (the records of runs R12 to R22 in `runs/` give the causes and
 attempts):
 
-* One `make signoff` from an empty build folder at a single commit: R22
-  ran in two passes (57f8c3b, then f00d326 in the same folder, whose stamps
-  found every stage before the top's skew stage up to date). Synthesis was
-  shown to repeat byte for byte, and the skew stage gave the same result
-  by hand and in the second pass; the other stages were not run twice.
-* `signoff run --release` was not run on R22's build. `make handoff` and
-  `make handoff-sdc-check` were: with the hand-off SPEF from the flow's own
-  extraction the top's worst slacks moved by up to 14.6 ps, over the 10 ps
-  then allowed; the hand-off now carries the sign-off runs' extraction, and
-  every one of the 8 sessions matches the sign-off figures to 0.1 ps
-  (`runs/signoff/handoff_sdc_r22.txt`).
+* The top's Liberty views give the head and row ports no arcs, since the
+  PLL makes their clock inside the block (the integration notes say how to
+  time them), and `write_timing_model` writes other values into the two
+  arcs of `core_clk_out` against itself from the same database and
+  constraints: R22 and R23 differ there and nowhere else in the views.
 * The repair's rule for cells inside a macro (`top::clear_macros`) moves
   them through the side nearest their pins, which can leave a macro
   crossing with one driver: it left `net14233` at 0.81 ns of slew, mended by
@@ -188,10 +193,9 @@ attempts):
   the stage's limit.
 * The partition's way out of a global-route antenna iteration that stops on
   congestion has not been exercised (R22's netlist did not stop).
-* `duplicates` lists `top::box_at` (`flow/ouzel_hmr/repair.tcl`) as a copy
-  of `clock::blocked` (`flow/ouzel_hmr/clock.tcl`), and R21's crossing bench
-  and script as repeating the sign-off bench and `scripts/xsim.sh`; none is
-  merged, since each is an input of what R22 signed off.
+* `duplicates` lists R21's crossing bench and script as repeating the
+  sign-off bench and `scripts/xsim.sh`; neither is merged. The copy of
+  `clock::blocked` in the top's repair is gone (bf50824, built in R23).
 * The wider rate sweep of R21 came from a scratch bench and is not
   repeatable from the repository.
 * A head that is idle when `HEAD_EN` falls holds no row at once, while beats
@@ -258,8 +262,9 @@ shorten it), then the top's early sign-off.
 Before the partition's coverage and mutants and the crossing bench joined,
 CI took 16 min 7 s at 75e6f95.
 
-Routing, GDS and the full sign-off are outside CI; R22's build of both
-levels took about 5 h 10 min in its two passes on this machine.
+Routing, GDS and the full sign-off are outside CI; R23's `make signoff`
+from an empty build folder took 4 h 36 min on this machine (`NUM_CORES=4`,
+`SIGNOFF_JOBS=8`).
 `make signoff` runs every step from a clean checkout and prints a table of
 verdicts: both levels to GDS, the views, `signoff run` on each level, then the
 own checks (scan shift on both final netlists, the four-state simulation,
