@@ -251,12 +251,13 @@ self-test that feeds it a bad input and expects it to fail. The bench
 and coverage of both levels run side by side; the mutants, the flow and the
 two simulations with their self-tests run side by side after them; the
 partition's early sign-off runs beside the top's flow, and the top's after
-its placement. From a clean clone it took 26 min 57 s at 6d2c3c9 beside run
-R23 on this 15-core machine (27 min 52 s at 94fcb0c, before the bench and
+its placement. From a clean clone it took 26 min 46 s alone at e76eddc on
+this 15-core machine, and 26 min 57 s at 6d2c3c9 beside run R23 (27 min 52 s
+at 94fcb0c, before the bench and
 early sign-offs ran side by side, beside R23 too; 30 min 14 s alone at
 54b8a70), which misses CI's aim of 20 min. The flow is the long chain: the
 partition through placement and its views, then the top through placement
-(829 s in both of those CI runs; a trial of that stage at 8 threads beside
+(829 to 910 s in those CI runs; a trial of that stage at 8 threads beside
 R23 took 767 s, and R22's at 4 threads 723 s, so more threads do not
 shorten it), then the top's early sign-off.
 Before the partition's coverage and mutants and the crossing bench joined,
