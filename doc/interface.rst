@@ -546,7 +546,8 @@ access to a core register crosses by a four-phase request and acknowledge
 handshake and takes several APB cycles, with ``pready`` low meanwhile. The
 address, direction and write data are held in APB-side registers that have no
 reset and are loaded only when both ends of the handshake are idle, so an
-access interrupted by either reset either completes intact or has no effect.
+access interrupted by either reset is either performed intact or not at all,
+whatever its response.
 
 Resets
 ------
@@ -577,7 +578,8 @@ its ``pready`` and ``pslverr`` rise at the latest at the fourth rising edge of
 ``apb_pclk`` after ``rst_n`` falls. A pending access whose acknowledge
 arrives before ``CORE_RESET`` rises completes normally. After a core reset the
 core performs no request that was raised before it, and it performs every
-access at most once.
+access at most once. A write that ends with ``pslverr`` because of a core reset
+may still have been performed once, after the reset.
 
 ``apb_presetn`` resets the APB domain alone, through its own synchronizer.
 While it is low ``apb_pready`` is low and no transfer is accepted. The APB
